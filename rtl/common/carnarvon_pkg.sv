@@ -16,6 +16,9 @@ package carnarvon_pkg;
   localparam int QUEUE_ENTRIES = 16;
   localparam int SLOT_BITS = 6;
 
+  // write-buffer entries per lane, set from the first synthesis count
+  localparam int WRITE_DEPTH = 52;
+
   // emulator link opcodes
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;

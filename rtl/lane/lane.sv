@@ -1,5 +1,5 @@
 module lane #(
-  parameter int WRITE_DEPTH = 48
+  parameter int WRITE_DEPTH = carnarvon_pkg::WRITE_DEPTH
 ) (
   input  logic        rck,
   input  logic [31:0] phy_rd_data,
