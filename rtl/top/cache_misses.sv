@@ -1,0 +1,385 @@
+module cache_misses (
+  input  logic         clock,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         link_reset_core,
+
+  input  logic [27:0]  search_line,
+  output logic         match_valid,
+  output logic [4:0]   match_index,
+  output logic [3:0]   pinned,
+  output logic [4:0]   free_index,
+
+  input  logic         write_valid,
+  input  logic         write_new,
+  input  logic         write_behind,
+  input  logic [4:0]   write_index,
+  input  logic [3:0]   write_state,
+  input  logic         write_owner,
+  input  logic [1:0]   write_kind,
+  input  logic [27:0]  write_line,
+  input  logic [1:0]   write_way,
+  input  logic [7:0]   write_txn,
+  input  logic         write_stale,
+  input  logic [5:0]   write_link,
+  input  logic         write_predecessor_gone,
+  input  logic         write_release_seen,
+
+  input  logic         slot_valid,
+  input  logic [4:0]   slot_index,
+  input  logic [5:0]   slot_value,
+
+  input  logic         free_valid,
+  input  logic [4:0]   free_index_in,
+  input  logic         free_owner,
+
+  input  logic         done_valid,
+  input  logic [4:0]   done_index,
+  input  logic         done_error,
+  output logic         done_prefetch,
+  output logic [1:0]   done_group,
+
+  output logic         replay_valid,
+  output logic [4:0]   replay_index,
+  output logic [1:0]   replay_kind,
+  output logic [27:0]  replay_line,
+  output logic [7:0]   replay_txn,
+  output logic         replay_stale,
+  output logic         replay_error,
+  output logic [1:0]   replay_way,
+  output logic         replay_owner,
+  input  logic         replay_take,
+
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic [27:0]  rd_req_line,
+  output logic [4:0]   rd_req_fill,
+  output logic [1:0]   rd_req_way,
+
+  input  logic         issue_valid,
+  input  logic [4:0]   issue_fill,
+
+  output logic         evict_valid,
+  output logic [4:0]   evict_index,
+  output logic [6:0]   evict_set,
+  output logic [1:0]   evict_way,
+  output logic [5:0]   evict_slot,
+  input  logic         evict_take,
+  input  logic         evict_finish,
+  input  logic [4:0]   evict_finish_index,
+
+  input  logic [4:0]   arrival_fill,
+  output logic [6:0]   arrival_set,
+  output logic [1:0]   arrival_way
+);
+
+  localparam logic [3:0] STATE_WAIT = 4'd0;
+  localparam logic [3:0] STATE_PIN = 4'd1;
+  localparam logic [3:0] STATE_READY = 4'd2;
+  localparam logic [3:0] STATE_REPLAY = 4'd3;
+  localparam logic [3:0] STATE_VICTIM = 4'd4;
+  localparam logic [3:0] STATE_EVICT = 4'd5;
+  localparam logic [3:0] STATE_NEED_READ = 4'd6;
+  localparam logic [3:0] STATE_QUEUED = 4'd7;
+  localparam logic [3:0] STATE_FLIGHT = 4'd8;
+  localparam logic [1:0] KIND_PREFETCH = 2'd2;
+
+  logic [31:0] valid;
+  logic [3:0]  state [32];
+  logic [31:0] owner;
+  wire  [1:0]  kind [32];
+  wire  [27:0] line [32];
+  wire  [1:0]  way [32];
+  wire  [7:0]  txn [32];
+  logic [31:0] stale;
+  logic [31:0] error;
+  logic [31:0] tail;
+  logic [5:0]  link [32];
+
+  logic [31:0] staying;
+  logic [31:0] match;
+  logic [3:0]  pin_ways;
+  logic [31:0] ready;
+  logic [31:0] need_read;
+  logic [31:0] victim;
+  logic [4:0]  first_free;
+  logic [4:0]  second_free;
+  logic [4:0]  first_ready;
+  logic        any_ready;
+  logic [4:0]  second_ready;
+  logic        two_ready;
+  logic [4:0]  first_need;
+  logic        any_need;
+  logic [4:0]  other_need;
+  logic        any_other_need;
+  logic [4:0]  first_victim;
+  logic        any_victim;
+  logic        done_frees;
+  logic        release_replay;
+  logic        release_fill;
+  logic        woken_new;
+  logic [4:0]  request_pick;
+  wire  [31:0] entry_clock;
+  logic [31:0] entry_write;
+
+  // Search for C2, one cycle ahead. A prefetch entry that completes in this cycle is left out,
+  // since C2 would see neither it nor its release.
+  always_comb begin
+    pin_ways = 4'd0;
+    for (int entry = 0; entry < 32; entry++) begin
+      staying[entry] = valid[entry] && !(done_frees && done_index == entry[4:0]);
+      match[entry] = staying[entry] && tail[entry] && line[entry] == search_line;
+      if (staying[entry] && owner[entry] && line[entry][6:0] == search_line[6:0]) begin
+        pin_ways[way[entry]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    match_valid <= |match;
+    pinned <= pin_ways;
+    match_index <= 5'd0;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (match[entry]) begin
+        match_index <= entry[4:0];
+      end
+    end
+  end
+
+  // priority picks
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      ready[entry] = valid[entry] && state[entry] == STATE_READY;
+      need_read[entry] = valid[entry] && state[entry] == STATE_NEED_READ;
+      victim[entry] = valid[entry] && state[entry] == STATE_VICTIM;
+    end
+  end
+
+  cache_first pick_free (
+    .request(~valid),
+    .found(),
+    .index(first_free)
+  );
+
+  cache_first pick_free_next (
+    .request(~valid & ~(32'd1 << first_free)),
+    .found(),
+    .index(second_free)
+  );
+
+  cache_first pick_ready (
+    .request(ready),
+    .found(any_ready),
+    .index(first_ready)
+  );
+
+  cache_first pick_ready_next (
+    .request(ready & ~(32'd1 << first_ready)),
+    .found(two_ready),
+    .index(second_ready)
+  );
+
+  cache_first pick_need (
+    .request(need_read),
+    .found(any_need),
+    .index(first_need)
+  );
+
+  cache_first pick_need_other (
+    .request(need_read & ~(32'd1 << rd_req_fill)),
+    .found(any_other_need),
+    .index(other_need)
+  );
+
+  cache_first pick_victim (
+    .request(victim),
+    .found(any_victim),
+    .index(first_victim)
+  );
+
+  // the pick in use this cycle is excluded from the next one
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      free_index <= 5'd0;
+      replay_valid <= 1'b0;
+      replay_index <= 5'd0;
+      rd_req_valid <= 1'b0;
+      rd_req_fill <= 5'd0;
+      evict_valid <= 1'b0;
+    end else begin
+      if (write_valid && write_new && first_free == free_index) begin
+        free_index <= second_free;
+      end else begin
+        free_index <= first_free;
+      end
+
+      if (replay_take && replay_valid && first_ready == replay_index) begin
+        replay_valid <= two_ready;
+        replay_index <= second_ready;
+      end else begin
+        replay_valid <= any_ready && !(replay_take && first_ready == replay_index);
+        replay_index <= first_ready;
+      end
+
+      if (rd_req_valid && rd_req_ready) begin
+        rd_req_valid <= any_other_need;
+      end else if (!rd_req_valid) begin
+        rd_req_valid <= any_need;
+      end
+      if (!rd_req_valid || rd_req_ready) begin
+        rd_req_fill <= request_pick;
+        rd_req_line <= line[request_pick];
+        rd_req_way <= way[request_pick];
+      end
+
+      evict_valid <= any_victim && !evict_take;
+      evict_index <= first_victim;
+    end
+  end
+
+  assign replay_kind = kind[replay_index];
+  assign replay_line = line[replay_index];
+  assign replay_txn = txn[replay_index];
+  assign replay_stale = stale[replay_index];
+  assign replay_error = error[replay_index];
+  assign replay_way = way[replay_index];
+  assign replay_owner = owner[replay_index];
+  assign request_pick = rd_req_valid ? other_need : first_need;
+
+  assign evict_set = line[evict_index][6:0];
+  assign evict_way = way[evict_index];
+  assign evict_slot = link[evict_index];
+
+  assign arrival_set = line[arrival_fill][6:0];
+  assign arrival_way = way[arrival_fill];
+
+  assign done_prefetch = kind[done_index] == KIND_PREFETCH;
+  assign done_group = txn[done_index][1:0];
+  assign done_frees = done_valid && done_prefetch && !done_error;
+
+  // owners that leave this cycle give their ways back
+  assign release_replay = free_valid && free_owner;
+  assign release_fill = done_frees;
+
+  // An entry written in the cycle its predecessor leaves or a way is released, or one cycle
+  // after, is ready at once, because the wake below only sees entries that already exist.
+  always_comb begin
+    woken_new = 1'b0;
+    if (write_state == STATE_WAIT && (write_predecessor_gone || (done_frees && write_link[4:0] == done_index))) begin
+      woken_new = 1'b1;
+    end
+    if (write_state == STATE_PIN && (write_release_seen || release_fill)) begin
+      woken_new = 1'b1;
+    end
+  end
+
+  // fields written only from C2 sit behind one clock gate per entry
+  assign entry_write = write_valid ? 32'd1 << write_index : 32'd0;
+
+  for (genvar index = 0; index < 32; index++) begin : fields
+    clock_gate gate (
+      .clock(clock),
+      .enable(entry_write[index]),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock[index])
+    );
+
+    logic [1:0]  kind_field;
+    logic [27:0] line_field;
+    logic [1:0]  way_field;
+    logic [7:0]  txn_field;
+
+    always_ff @(posedge entry_clock[index]) begin
+      kind_field <= write_kind;
+      line_field <= write_line;
+      way_field <= write_way;
+      txn_field <= write_txn;
+    end
+
+    assign kind[index] = kind_field;
+    assign line[index] = line_field;
+    assign way[index] = way_field;
+    assign txn[index] = txn_field;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      valid <= 32'd0;
+    end else begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (link_reset_core) begin
+          stale[entry] <= 1'b1;
+        end
+
+        // wake
+        if (valid[entry] && state[entry] == STATE_WAIT) begin
+          if ((free_valid && link[entry][4:0] == free_index_in) || (done_frees && link[entry][4:0] == done_index)) begin
+            state[entry] <= STATE_READY;
+          end
+        end
+        // Any release retries every entry waiting for a way. An entry whose set is still
+        // full waits again, which is rare enough not to cost a compare per entry.
+        if (valid[entry] && state[entry] == STATE_PIN && (release_replay || release_fill)) begin
+          state[entry] <= STATE_READY;
+        end
+      end
+
+      if (replay_take) begin
+        state[replay_index] <= STATE_REPLAY;
+      end
+
+      if (rd_req_valid && rd_req_ready) begin
+        state[rd_req_fill] <= STATE_QUEUED;
+      end
+
+      if (issue_valid) begin
+        state[issue_fill] <= STATE_FLIGHT;
+      end
+
+      if (evict_take) begin
+        state[evict_index] <= STATE_EVICT;
+      end
+
+      if (evict_finish) begin
+        state[evict_finish_index] <= STATE_NEED_READ;
+      end
+
+      // A good prefetch fill is complete. A read fill, or a failed one, replays.
+      if (done_valid) begin
+        if (done_frees) begin
+          valid[done_index] <= 1'b0;
+        end else begin
+          state[done_index] <= STATE_READY;
+          error[done_index] <= done_error;
+        end
+      end
+
+      if (free_valid) begin
+        valid[free_index_in] <= 1'b0;
+      end
+
+
+      // C2 outcome
+      if (write_valid) begin
+        valid[write_index] <= 1'b1;
+        state[write_index] <= woken_new ? STATE_READY : write_state;
+        owner[write_index] <= write_owner;
+        stale[write_index] <= write_stale || link_reset_core;
+        link[write_index] <= write_link;
+        error[write_index] <= 1'b0;
+        if (write_new) begin
+          tail[write_index] <= 1'b1;
+          if (write_behind) begin
+            tail[write_link[4:0]] <= 1'b0;
+          end
+        end
+      end
+
+      // the write-back slot of a prefetch victim comes with the entry's own write
+      if (slot_valid) begin
+        link[slot_index] <= slot_value;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+module cache_replace (
+  input  logic        clock,
+
+  input  logic [6:0]  read_set,
+
+  input  logic [3:0]  pinned,
+  input  logic [3:0]  present,
+  output logic        victim_found,
+  output logic [1:0]  victim_way,
+
+  input  logic        update_valid,
+  input  logic [6:0]  update_set,
+  input  logic [1:0]  update_way
+);
+
+  // bit 0 picks the pair (0: ways 0 and 1), bit 1 the way in the low pair, bit 2 in the high pair
+  logic [2:0] tree [128];
+  logic [2:0] bits;
+  logic [1:0] oldest;
+  logic [3:0] open;
+  logic [3:0] empty;
+
+  // any tree value is a legal state, so there is no reset
+  always_ff @(posedge clock) begin
+    bits <= tree[read_set];
+    if (update_valid) begin
+      if (update_way[1]) begin
+        tree[update_set][0] <= 1'b0;
+        tree[update_set][2] <= !update_way[0];
+      end else begin
+        tree[update_set][0] <= 1'b1;
+        tree[update_set][1] <= !update_way[0];
+      end
+    end
+  end
+
+  assign oldest = bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
+  assign open = ~pinned;
+  assign empty = open & ~present;
+
+  // an empty open way first, then the tree's choice, then any open way
+  always_comb begin
+    victim_found = |open;
+    victim_way = oldest;
+    if (!open[oldest]) begin
+      for (int way = 3; way >= 0; way--) begin
+        if (open[way]) begin
+          victim_way = way[1:0];
+        end
+      end
+    end
+    if (|empty) begin
+      for (int way = 3; way >= 0; way--) begin
+        if (empty[way]) begin
+          victim_way = way[1:0];
+        end
+      end
+    end
+  end
+
+endmodule
