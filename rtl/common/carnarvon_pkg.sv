@@ -54,32 +54,32 @@ package carnarvon_pkg;
     logic [1:0]  mrs_bg;
   } params_t;
 
-  localparam params_t PARAMS_DEFAULT = '{
-    t_rcd: 8'd11,
-    t_rp: 8'd11,
-    t_ras: 8'd26,
-    t_rrd_s: 8'd2,
-    t_rrd_l: 8'd4,
-    t_faw: 8'd17,
-    t_ccd_l: 8'd4,
-    t_wtr_s: 8'd2,
-    t_wtr_l: 8'd6,
-    t_rtp: 8'd6,
-    t_wr: 8'd12,
-    t_rd_to_wr: 8'd6,
-    t_rfc: 16'd440,
-    t_refi: 16'd6240,
-    t_mod: 8'd12,
-    cas_latency: 8'd11,
-    rd_latency: 6'd28,
-    wr_latency: 5'd4,
-    rd_dbi: 1'b0,
-    wr_dbi: 1'b0,
-    wr_crc: 1'b0,
-    mrs_request: 1'b0,
-    mrs_addr: 17'd0,
-    mrs_ba: 2'd0,
-    mrs_bg: 2'd0
+  localparam params_t PARAMS_DEFAULT = {
+    8'd11,  // t_rcd
+    8'd11,  // t_rp
+    8'd26,  // t_ras
+    8'd2,  // t_rrd_s
+    8'd4,  // t_rrd_l
+    8'd17,  // t_faw
+    8'd4,  // t_ccd_l
+    8'd2,  // t_wtr_s
+    8'd6,  // t_wtr_l
+    8'd6,  // t_rtp
+    8'd12,  // t_wr
+    8'd6,  // t_rd_to_wr
+    16'd440,  // t_rfc
+    16'd6240,  // t_refi
+    8'd12,  // t_mod
+    8'd11,  // cas_latency
+    6'd28,  // rd_latency
+    5'd4,  // wr_latency
+    1'b0,  // rd_dbi
+    1'b0,  // wr_dbi
+    1'b0,  // wr_crc
+    1'b0,  // mrs_request
+    17'd0,  // mrs_addr
+    2'd0,  // mrs_ba
+    2'd0  // mrs_bg
   };
 
 endpackage
