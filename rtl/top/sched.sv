@@ -116,6 +116,8 @@ module sched
 
   // maintenance
   logic        hold;
+  logic        flush_writes;
+  logic        writes_empty;
   logic        issue_prea;
   logic        issue_ref;
   logic        issue_mrs;
@@ -271,6 +273,8 @@ module sched
     .stage_line(write_line),
     .stage_slot(write_slot),
     .stage_take(insert_write),
+    .flush(flush_writes),
+    .empty(writes_empty),
     .drain
   );
 
@@ -339,6 +343,8 @@ module sched
     .bus_wr,
     .read_quiet,
     .write_quiet,
+    .writes_empty,
+    .flush_writes,
     .hold,
     .issue_prea,
     .issue_ref,

@@ -14,6 +14,8 @@ module sched_refresh
   input  logic       bus_wr,
   input  logic [6:0] read_quiet,
   input  logic [6:0] write_quiet,
+  input  logic       writes_empty,
+  output logic       flush_writes,
 
   output logic       hold,
   output logic       issue_prea,
@@ -106,6 +108,10 @@ module sched_refresh
     end
   end
 
+  // The lanes encode DBI as a slot is loaded, so a new setting may apply only once every
+  // loaded slot has been sent. Until then reservations stop and the write buffer drains.
+  assign flush_writes = update_pending;
+
   // sequencer of reset, refresh and mode register writes
   assign leave_wait = wait_count == 16'd0;
   assign issue_prea = state == PRECHARGE;
@@ -123,7 +129,7 @@ module sched_refresh
       IDLE: begin
         if (refresh_wanted) begin
           state_next = CLOSE;
-        end else if (update_pending) begin
+        end else if (update_pending & writes_empty) begin
           state_next = DRAIN;
         end
       end

@@ -29,6 +29,8 @@ module sched_write_table #(
   output logic [27:0] stage_line,
   output logic [5:0]  stage_slot,
   input  logic        stage_take,
+  input  logic        flush,
+  output logic        empty,
   output logic        drain
 );
 
@@ -299,9 +301,9 @@ module sched_write_table #(
     end else begin
       free_count <= free_count - COUNT_BITS'(wb_alloc) + COUNT_BITS'(release_now);
       available <= available_next;
-      wb_can_reserve <= available_next != '0;
+      wb_can_reserve <= (available_next != '0) & ~flush;
       // writes drain from WRITE_DEPTH - 16 slots in use down to WRITE_DEPTH - 32
-      if (free_count <= COUNT_BITS'(16)) begin
+      if (flush | (free_count <= COUNT_BITS'(16))) begin
         drain <= 1'b1;
       end else if (free_count >= COUNT_BITS'(32)) begin
         drain <= 1'b0;
@@ -311,6 +313,9 @@ module sched_write_table #(
 
   // Next write-back for the queue, urgent ones first, lowest slot first. The choice is
   // registered, and its line is read from the table in the following cycle.
+  // no slot in use and no reservation open
+  assign empty = available == COUNT_BITS'(WRITE_DEPTH);
+
   assign eligible = busy & loaded & ~queued & ~waiting & (urgent | {WRITE_DEPTH{drain}});
   assign eligible_urgent = eligible & urgent;
   assign select_valid = ((stage_count + 2'(chosen_valid)) < 2'd2) & (|eligible);
