@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. They
+worked concrete cases through it and reported each fault with the case that shows it
+(R1 to R11). A second reading of the plan found five more cases (S1 to S5). Every
+fix below is part of the specification. Bench runs are named by their plusargs
+(``test=NAME``). The pipeline model and the message model are the protocol models
+that ``make model`` runs. A pipeline model fault variant puts one fault back into
+the pipeline model, which must then end with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With a read latency of 28 a fill writes way 2 at 32 and 33 cycles after its
+       RD. A slot table only 16 cycles deep did not hold those cycles. A hit to way
+       2 admitted at cycle 29 then read the macro while the fill wrote it, and one
+       of them was lost.
+     - serious
+     - The slot table covers 64 cycles, more than the 52 from an RD to its fill's
+       last write at the longest latency.
+     - ``test=latency`` (shortest and longest read latency), pipeline model fault 1
+     - open
+   * - R2
+     - Each prefetch line booked both data cycles in all four ways. In a row-hit
+       stream some way is written in every cycle. Each line therefore waited for a
+       free pair, and the fill rate fell to one line in 4.0 cycles.
+     - serious
+     - A prefetch books no data cycles. A prefetch's dirty victim is read out in the
+       next free pair of its own way, and the fill's RD follows that read.
+     - ``test=workload`` (``FIGURE fill_cycles_per_line``)
+     - open
+   * - R3
+     - A write miss to line 0x105 writes its tag in the cycle in which a read of
+       0x105, admitted one cycle later, looks up the same tag macro. The read sees
+       the old tags, misses, fetches stale data and leaves the line twice in the
+       set.
+     - serious
+     - Every tag write is made in the C3 of its own request, and a request is held
+       at admission while the request in C2 has the same set parity, so that no
+       lookup meets a tag write.
+     - ``test=hazards``, pipeline model fault 2
+     - open
+   * - R4
+     - Resources needed after admission were not held. A fifth miss to one set
+       found no free way, a refresh under load filled the miss table, a write miss
+       with a dirty victim needed four data cycles but booked two, and a victim
+       could find the write buffer full. The request was dropped or overwrote
+       another.
+     - serious
+     - Admission reserves the data cycles, the tag write, a response FIFO entry, a
+       miss-table entry and a write-buffer slot, and releases the unused ones two
+       cycles later. A way is pinned until its fill is done. A miss waits in
+       the miss table for a way or a queue entry. The drain marks follow the
+       write-buffer depth.
+     - ``test=storm``
+     - open
+   * - R5
+     - The kit's 256x128 model ORs a write into the old word, and a refilled set
+       returns a mix of the old and new lines. The 64x28 macro has no model.
+     - serious
+     - Both macro wrappers use the project's own model with ordinary write
+       behaviour, in RTL and gate simulation and in sign-off.
+     - ``test=hazards`` on RTL and in gate simulation
+     - open
+   * - R6
+     - A ck_emu reset set the request FIFO's write pointer to 0 while the core
+       side kept its read pointer. Several Gray bits changed at once, and the
+       core read stale beats as requests. A ring reset during a parameter
+       transfer could change values while the core took them.
+     - serious
+     - Either domain's reset resets both sides of a link FIFO, and ready, valid
+       and admission stay low until both are released. Requests from before a
+       ck_emu reset lose their responses. The held parameter copy has no reset.
+     - ``test=resets`` (each reset alone in mid-traffic, and an access in the
+       first cycle after it)
+     - open
+   * - R7
+     - A core reset just after REF, ACT or WR restarted the bank timers at zero,
+       so the next PREA broke tRFC, tRAS or tWR. The refresh debt was lost, read
+       bursts in flight arrived after the reset, and stale tags could hit.
+     - serious
+     - After a core reset the tags are invalidated, the core waits out tRFC and
+       the longest read latency, and sends PREA and nine REF before admitting
+       requests. Lanes drop words that no read expects. Macros are disabled in
+       scan mode.
+     - ``test=core_reset`` with the DIMM model's timing checks, four-state
+       simulation after reset
+     - open
+   * - R8
+     - Lane 5's words for read n arrived one cycle after its delay slot fired. The
+       error was raised, but the late words stayed in the deskew FIFO, and every
+       later read on that lane took the words of the read before.
+     - serious
+     - On a read error the scheduler stops RDs, waits out the latency and the lane
+       spread, fails the fills in flight and flushes every lane's read path. New
+       latencies and MRS are applied only when the scheduler is drained.
+     - ``test=latency``, alignment run (random rck phases, arrivals over the
+       whole spread)
+     - open
+   * - R9
+     - The ck_core tree met its 100 ps skew but clocked the 26 command registers
+       90 ps before the 304 write-port registers of the lanes. The command
+       registers were then 83 ps from the mean, outside the port window of 62.5 ps.
+     - serious
+     - The PHY port registers of each clock are kept within 60 ps of its mean
+       arrival at SS and FF, and the command registers' branch is delayed to
+       match the lanes.
+     - sign-off clock checks of both levels, insertion and skew script on flat
+       timing
+     - open
+   * - R10
+     - A hit behind a pending miss was answered first, and nothing in the
+       response said which request it answered.
+     - medium
+     - Each request carries an 8-bit transaction number that its response returns.
+       Requests to one line complete in arrival order.
+     - ``test=hazards``
+     - open
+   * - R11
+     - About 9,700 flops and the hold buffers at the SRAM inputs may take the
+       top's own logic 20 to 35% over its estimate of 19,000 cells.
+     - minor
+     - None before synthesis. The count is taken at the first synthesis against a
+       ceiling of twice the estimate.
+     - first synthesis report
+     - open
+   * - S1
+     - A read of A chose way 2 of set 5, which held line V, but V's tag stayed
+       valid until A's fill. A write to V in between hit way 2, was acknowledged,
+       and was then overwritten by the fill.
+     - serious
+     - The allocating request's own tag write (C3) replaces the victim's tag with
+       the new line's, and a dirty victim enters the write-buffer address table in
+       the same cycle. Lookups search the miss table, and no request completes on
+       the new line before its fill.
+     - ``test=hazards``, pipeline model fault 3
+     - open
+   * - S2
+     - A write to A waited behind A's pending prefetch fill with its data only in
+       the line register. A write to B was accepted next and overwrote it, and A's
+       replay stored B's data.
+     - serious
+     - A waiting write keeps the line register, and no later write is taken into
+       it until the waiting write has replayed.
+     - ``test=hazards``, pipeline model fault 4
+     - open
+   * - S3
+     - A prefetch of A directly behind a write to uncached A booked no data cycles,
+       looked up before the write's tag write, missed, and filled a second way
+       with old DIMM data.
+     - serious
+     - A request, prefetches included, is held at admission while a request to the
+       same set is in C1 or C2, so that its lookup sees that request's tag write
+       and miss-table update.
+     - ``test=hazards``, pipeline model fault 5
+     - open
+   * - S4
+     - An asynchronous reset that arrived just before an edge reached the ACT_n
+       flop but not the CS_n flop, and the DIMM saw an MRS.
+     - serious
+     - In every domain the synchronized reset is retimed by two plain flops and
+       used as a synchronous reset, and both its edges are timed.
+     - ``test=core_reset`` (a reset in the cycle of an ACT), sign-off timing
+     - open
+   * - S5
+     - Two ck_emu resets flipped an epoch bit back to its old value, and a read that
+       waited behind a refresh answered a new read with the same transaction
+       number.
+     - serious
+     - No epoch bit. Every request in the core is marked stale while the link is
+       in reset, and a stale request's response is dropped.
+     - ``test=resets``
+     - open

@@ -1,0 +1,219 @@
+Integration notes
+=================
+
+Carnarvon-DSA is delivered as one hardened channel, ``carnarvon``, which contains
+eight instances of the hardened byte lane, ``lane``. The chip places four channels,
+one for each DIMM, each beside its own PHY. The ports and their behaviour are given
+in the interface specification, and the design behind them in the channel
+specification.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. Figures that rest on the SRAM
+models are estimates, because the macros have typical views only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - view
+     - carnarvon
+     - lane
+   * - layout
+     - GDS
+     - GDS
+   * - abstract
+     - LEF, with pins and supply straps
+     - LEF, used by the top
+   * - timing
+     - Liberty at the slow, typical and fast corners
+     - Liberty at the slow, typical and fast corners, used by the top
+   * - netlist
+     - Verilog, scan stitched, lanes as instances
+     - Verilog, scan stitched
+   * - parasitics
+     - SPEF for each corner
+     - SPEF for each corner
+   * - constraints
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+
+Each Liberty view is written in a session that holds one corner, from an SDC that
+sets no driving cell on the clock ports. With several corners loaded, every view
+would get the slow clock-to-output delay, and a driving cell on a clock port would
+be counted into every arc.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 50
+
+   * - port
+     - period
+     - side
+     - what the chip provides
+   * - ck_core
+     - 1.25 ns
+     - south, command gap
+     - the PHY PLL output at a quarter of the data rate, the clock of the PHY's DFI
+       command and write data
+   * - rck0 to rck7
+     - 1.25 ns
+     - south, under lane k
+     - lane k's read strobe divided by two in the PHY, with the read data it
+       launched, at any phase
+   * - ck_emu
+     - 4.0 ns
+     - north
+     - the emulator link clock
+   * - ck_ring
+     - 20.0 ns
+     - west
+     - the register ring clock, common to the four channels
+
+ck_core, ck_emu and ck_ring are asynchronous to one another, and every rck is
+asynchronous to ck_core and to every other rck. No clock is generated inside the
+block. Every clock must run while its reset is asserted and released, because each
+reset is applied on clock edges.
+
+The ck_core insertion counts from the ck_core port, and each rck insertion from the
+lane's rck pin, which is what the PHY's read-gate training range must cover. The
+limits are those of the channel specification. Port budgets count from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - budget outside
+     - against
+   * - ``phy_rd_*``
+     - 440 ps
+     - rck k
+   * - ``phy_wr_*``, ``phy_ca_*``, ``phy_init_done``
+     - 440 ps
+     - ck_core
+   * - ``emu_*``
+     - 2.0 ns
+     - ck_emu
+   * - ``ring_*``
+     - 9 ns
+     - ck_ring
+   * - ``scan_*`` and any other port
+     - half the period
+     - the port's clock
+
+Resets
+------
+
+``rst_core_n``, ``rst_emu_n`` and ``rst_ring_n`` are active low and asynchronous.
+Each is held low for at least 4 cycles of its clock, with the clock running. They
+can be asserted and released in any order and at any time. The effect of each alone
+is given in the interface specification. At power-up the usual order is:
+
+1. hold all three resets low while the PHY initializes the DIMM
+2. release ``rst_ring_n`` and ``rst_core_n``, in either order (the core waits for
+   ``phy_init_done`` before its start-up sequence)
+3. release ``rst_emu_n``, after which the emulator link accepts requests
+4. program the ring and train the read latency as below.
+
+The core admits requests once its start-up sequence is done, which ring status bit
+0 shows. Requests sent earlier wait in the link. A core reset returns the parameters
+in use to the ring defaults. The update registers keep their values, and one
+``ring_update`` pulse after each core reset sends them again.
+
+Register ring
+-------------
+
+The four channels' rings are daisy chained, ``ring_dout`` of one to ``ring_din`` of
+the next, with ``ring_shift``, ``ring_capture``, ``ring_update``, ``ck_ring`` and
+``rst_ring_n`` common to all. A chain of four channels is 168 bytes long. The byte
+for register 41 of the last channel in the chain is shifted in first.
+
+To program the parameters:
+
+1. pulse ``ring_capture`` to load the ring with the values now in use
+2. shift the whole chain once, driving the new bytes on ``ring_din`` and reading the
+   old ones on ``ring_dout``
+3. pulse ``ring_update``
+4. wait the transfer time that the interface specification gives, after which the
+   core has taken the values and applies them once it is drained.
+
+To read status, pulse ``ring_capture`` and shift the chain once. The shift changes
+nothing in use until the next update.
+
+To train the read latency after a core reset:
+
+1. program the ring with the DIMM's timings, with the DBI and CRC flags as the
+   DIMM's mode registers are set, and with ``rd_latency`` at 47
+2. send single reads to lines that miss, one at a time, waiting for each response
+3. read the train_arrival bytes after each read and keep the largest value A over
+   all reads and lanes
+4. program ``rd_latency`` from A as the interface specification gives.
+
+An MRS is sent by programming the mrs bytes with mrs_request set in the same update.
+The request bit must be cleared in the next update, or the MRS is sent again.
+
+Scan
+----
+
+The block has 22 chains, two per lane and six of the top, each in one clock domain.
+Shift runs at 100 MHz on every clock, with ``scan_mode`` and ``scan_en`` at 1.
+``scan_mode`` holds every reset released and every macro's chip enable off. The scan
+flop has only an inverted output, and a chain may invert its data. Chain lengths and
+their clocks are given in the channel specification, and the scan-stitched netlist
+defines the order of each chain.
+
+Power
+-----
+
+The supplies are VDD and VSS. The top's grid is on M8 and M9, and its pins are the
+M9 straps. The lane's supply pins are its M6 straps. The static IR-drop limit is
+counted from the top's M9 pins and divided between the levels as the channel
+specification gives. The chip's own drop to the M9 pins comes on top of it. The
+block has one power domain.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - south
+     - ``phy_rd_*``, ``phy_wr_*`` and ``rck k`` under lane k, west to east in byte
+       order, each on M5 right under the lane pin it feeds, and ``phy_ca_*``,
+       ``phy_init_done`` and ``ck_core`` in the gap between lanes 3 and 4, with
+       ``ck_core`` in the middle of the gap
+   * - north
+     - ``emu_req_*`` and ``ck_emu`` west of the centre, ``emu_rsp_*`` east of it
+   * - west
+     - ``ring_*``, ``ck_ring``, the three resets, ``scan_mode``, ``scan_en``,
+       ``scan_in`` and ``scan_out``
+   * - east
+     - none
+
+Lane timing view
+----------------
+
+The top is timed with the lane's Liberty view, which is written from the lane's
+routed database with propagated clocks. All eight lanes are placed in one
+orientation and share the view. The view assumes that:
+
+- the PHY ports meet the budgets of the table above at the lane's pins
+- every core-side port meets one register of the top in the band above the lanes,
+  with the budget derived in the channel specification
+- the ck_core and rck pins are driven by the top's tree and the PHY, with the lane's
+  own insertion counted in its arcs
+- ``core_rst_n`` is a synchronous input on ck_core, and the lane synchronizes it
+  into rck itself.
+
+The crossings between rck and ck_core lie inside the lane and are bounded there, so
+the view has no arc between the two clocks. The per-instance Gray-bus report is read
+from flat timing, not from the view.

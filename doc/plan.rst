@@ -1,0 +1,970 @@
+Carnarvon-DSA channel specification
+===================================
+
+Carnarvon-DSA is one channel of a DDR4-3200 speed adapter in ASAP7. A hardware
+emulator sends whole-line requests over a 128-bit link at 250 MHz. A 32 KB
+write-back cache answers them, and a scheduler keeps one 16 GB single-rank x8 DIMM
+busy at full rate through a DFI-style PHY at a 1:2 ratio. The core clock is 800 MHz,
+a quarter of the data rate. Each byte lane therefore moves four beats (32 data bits
+and 4 DBI bits) per core cycle, and a 64-byte line takes two core cycles. The chip
+holds four such channels, one per DIMM.
+
+The ports, the link and ring formats, the DRAM command encoding and the outcome of
+every collision are given in the interface specification.
+
+Levels, clocks and modes
+------------------------
+
+The design has two levels. The lane (module and level ``lane``) is hardened once and
+placed eight times along the south edge. The top (module and level ``carnarvon``)
+holds the cache, the scheduler, the link crossings and the register ring, and is the
+level handed to chip integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - level
+     - instances
+     - cells (estimate)
+     - clocks
+   * - lane
+     - 8 at the top
+     - 20,000 each (12,456 at the first synthesis)
+     - ck_core, rck
+   * - carnarvon
+     - 1
+     - 19,000 of its own, and 16 SRAM macros
+     - ck_core, rck0 to rck7, ck_emu, ck_ring
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - clock
+     - period
+     - source and relation
+   * - ck_core
+     - 1.25 ns
+     - PHY PLL, the DDR4-3200 data rate divided by four, entering at the south
+       edge centre
+   * - rck0 to rck7
+     - 1.25 ns
+     - divided read strobe of lane k, with unknown phase, asynchronous to every
+       other clock
+   * - ck_emu
+     - 4.0 ns
+     - emulator link, north edge, asynchronous
+   * - ck_ring
+     - 20.0 ns
+     - register ring, west edge, asynchronous
+
+There are two modes. In ``func`` every clock runs at the period above. In ``shift``
+every clock runs at 10 ns, ``scan_mode`` and ``scan_en`` are 1, and only the scan
+chains are timed. The clock uncertainty is 40 ps for setup and 10 ps for hold in
+both modes. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at
+FF. The SRAM views are typical only. Their instances carry a 10% derate, and any
+figure that rests on them is an estimate.
+
+Data flow
+---------
+
+Every request carries an 8-bit transaction number, which its response returns,
+because responses leave in any order except that requests to one line complete in
+arrival order. A read request crosses from ck_emu into ck_core through an
+asynchronous FIFO and enters the request register. On a hit the line is read from
+the data macros and written to the response FIFO, which crosses back to ck_emu. On a
+miss a victim way is chosen and the new line's tag is written over the victim's at
+once, a dirty victim is read out to the lanes' write buffers, and the scheduler
+sends ACT and RD as needed. The DIMM returns the line in two core
+cycles, one 32-bit word per lane and cycle, which each lane captures on its own rck.
+The lanes align their words to one programmed read latency and present them on the
+return bus in the same cycle, and the top writes them into the victim way. A read
+then replays through the request register as a hit, while a prefetch line needs no
+replay.
+
+A write request carries a whole line, and a write miss allocates without a fetch. A
+dirty victim goes to the write buffers, and the scheduler later sends WR. Each lane
+streams its eight bytes of the line with DBI and write CRC at the programmed write
+latency.
+
+A prefetch names up to 16 consecutive lines, fills them into the cache and returns
+one acknowledge without data. It is the way the emulator warms the cache, and the
+workload that shows the fill rate, since the response link carries 4 GB/s against
+the DIMM's 25.6 GB/s.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - unit
+     - level, clock
+     - function
+     - main state
+   * - read capture
+     - lane, rck
+     - registers ``phy_rd_*`` on rck
+     - 37 flops
+   * - elastic buffer
+     - lane, rck to ck_core
+     - 16 entries of 36 bits, with 5-bit Gray pointers in each direction
+     - 576 flops
+   * - DBI decode
+     - lane, ck_core
+     - inverts each beat whose DBI_n is low, when read DBI is on
+     - 33 flops
+   * - deskew FIFO
+     - lane, ck_core
+     - 8 entries of 32 bits, popped when the read delay slot fires
+     - 256 flops
+   * - read delay slot
+     - lane, ck_core
+     - token shift register loaded by ``core_rd_issue``, for read latencies of 2
+       to 47
+     - 46 stages
+   * - arrival counter
+     - lane, ck_core
+     - cycles from ``core_rd_issue`` to the first word of a read
+     - 6 bits
+   * - write buffer
+     - lane, ck_core
+     - 52 slots of 64 data bits and 8 DBI bits, DBI encoded as each slot is
+       loaded
+     - 3,744 flops
+   * - write delay slot
+     - lane, ck_core
+     - shift register of slot numbers loaded by ``core_wr_issue``, for write
+       latencies of 3 to 31
+     - 28 stages
+   * - write serializer
+     - lane, ck_core
+     - drives eight data beats and, with CRC on, the CRC-8 computed from its own
+       output registers and two CRC beats
+     - 80 flops
+   * - request crossing
+     - top, ck_emu to ck_core
+     - 8 entries of 129 bits, Gray pointers
+     - 1,032 flops
+   * - response crossing
+     - top, ck_core to ck_emu
+     - 8 entries of 258 bits, Gray pointers, read out 128 bits per ck_emu cycle
+     - 2,064 flops
+   * - request pipeline
+     - top, ck_core
+     - request register, line register, tag lookup, hit and replay control
+     - 512-bit line register
+   * - miss table
+     - top, ck_core
+     - 32 outstanding fills with line address, set and way, searched on every
+       lookup
+     - 32 entries
+   * - tag store
+     - top
+     - 4 ways, each in two 64x28 macros banked by set parity
+     - 8 macros
+   * - data store
+     - top
+     - 4 ways, each in two 256x128 macros
+     - 8 macros
+   * - replacement
+     - top, ck_core
+     - pseudo-LRU, 3 bits for each of 128 sets
+     - 384 flops
+   * - slot table
+     - top, ck_core
+     - future cycles of each way's data and tag macros booked by fills,
+       victims, hits and writes
+     - 64 cycles by 4 ways
+   * - return pipeline
+     - top, ck_core
+     - return bus from the lanes to the data macros
+     - 2 stages of 256 bits
+   * - write-back pipeline
+     - top, ck_core
+     - victim data from the data macros to the lanes, and the DRAM address of
+       each write-buffer slot
+     - 52 addresses
+   * - scheduler
+     - top, ck_core
+     - 16-entry command queue, state of 16 banks in 4 groups, refresh, one
+       command per cycle
+     - 16 entries, 16 banks
+   * - lane bus
+     - top, ck_core
+     - drives commands, write-back data and configuration to every lane through
+       the same registers
+     - 2 stages
+   * - register ring
+     - top, ck_ring
+     - chain of 42 byte registers with shift, capture and update
+     - 42 bytes
+   * - parameter crossing
+     - top, ck_ring to ck_core
+     - request and acknowledge handshake for parameters, and a second one for
+       status
+     - parameter copy
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(``sram_256x128``, ``sram_64x28``, ``clock_gate``, ``sync_cell``, ``reset_sync``). A
+macro's read data is used only in the cycle after its read and is registered there.
+The kit's 256x128 model ORs each write into the old word, and the 64x28 macro has no
+model. Both wrappers are therefore simulated with the project's behavioural models,
+which have ordinary write behaviour and are named as the macros' models for
+sign-off. The macro chip enables are held off in ``scan_mode`` to keep shifting from
+writing into the macros.
+
+The write-buffer depth is the sizing parameter (``WRITE_DEPTH``). It is planned at
+48 and accepted from 32 to 52, and it is set after the first synthesis to bring the
+lane nearest 20,000 cells. The first synthesis gave about 146 cells per slot and
+12,456 cells at a depth of 52. The lane is well under its estimate at every accepted
+depth, and the depth is therefore 52, the top of the range.
+
+Cache organisation
+------------------
+
+The cache has 128 sets of four ways, indexed by line address bits 6 to 0, with the
+tag in bits 27 to 7 (21 bits). A tag entry holds the tag in bits 20 to 0, dirty in
+bit 21 and valid in bit 22, and bits 27 to 23 are written as zero. The two tag
+macros of a way hold the even and the odd sets, with set s at row s/2. A sequential
+stream alternates the two, and the lookup of one line runs beside the tag write of
+the line before it.
+
+A data word is 256 bits in lane order, lane k in bits 32k+31 to 32k. The two data
+macros of a way hold lanes 0 to 3 (half 0) and lanes 4 to 7 (half 1). A line is two
+words at macro rows 2s and 2s+1. Within word c, byte j of lane k is line byte
+8(4c+j)+k, which is beat 4c+j of the burst on lane k. The permutation to the link's
+byte order is wiring in the request and response datapaths, and every other core
+datapath keeps lane order.
+
+The DIMM address map in the interface specification puts the bank group in the two
+lowest line address bits. Consecutive lines rotate through the four groups, and a
+sequential stream reads at tCCD_S, one line every two cycles, from four open rows.
+
+Pipelines and latency budgets
+-----------------------------
+
+Hit pipeline
+~~~~~~~~~~~~
+
+A hit takes 6 cycles from the core-side request register (C0) to the response
+register holding its last word, against the limit of 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - action
+   * - C0
+     - request register, resources reserved
+   * - C1
+     - tag macros of the set's parity read
+   * - C2
+     - tags and miss table compared, way chosen, unneeded reservations released
+   * - C3
+     - data macros read, word 0, and the request's tag write if it has one (a
+       miss installs the new line's tag, a write sets dirty)
+   * - C4
+     - data macros read, word 1, and word 0 registered
+   * - C5
+     - word 1 registered, and word 0 in the response register
+   * - C6
+     - word 1 in the response register
+
+A write reads a dirty victim at C3 and C4, writes its words 0 and 1 at C5 and C6,
+hit or miss, and is acknowledged once its second word is written.
+
+Command and return paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command is on ``phy_ca_*`` in cycle t, and the lane bus presents the matching
+``core_rd_issue`` or ``core_wr_issue`` to every lane pin in cycle t+2 through two
+registers, the second placed beside each lane. All eight read delay slots therefore
+fire in the same cycle.
+
+The read path from the deskew output to the cache write takes three cycles against
+the limit of 5, the same on every lane. The lane's output register is stage 0, a
+return register in the band above the lanes is stage 1, a register in front of each
+macro group is stage 2, and the macro captures the word at stage 3. The two spare
+stages are kept for wire pipelining if placement needs them. An RD in cycle t with
+read latency L therefore writes word 0 into the data macros in cycle t+L+4 and word
+1 in cycle t+L+5. A fill writes no tag, because its tag was installed when the miss
+was allocated.
+
+Slot table
+~~~~~~~~~~
+
+The data and tag macros are single-ported, and each access to them is booked in the
+slot table. It books, cycle by cycle, the two data macros of each way, the register
+in front of the macro groups, which carries one data write per cycle for all ways,
+and the load cycles of the response register. Claims made in one cycle are taken in
+a fixed order, with the admission at C0 first, then the RD being sent, which sees
+the cycles that admission has just booked, and then the read-out of a dirty victim.
+
+A fill books its two data writes when its RD is sent. The later of them is 2 + L + 3
+cycles ahead, which is 52 cycles at the longest read latency of 47. The table looks
+64 cycles ahead, the next power of two, and so keeps 11 cycles of margin. Hits and
+writes book at most 6 cycles ahead. A fill takes the common write register in two
+consecutive cycles, and the scheduler therefore sends at most one RD every two
+cycles, which is the rate of a row-hit stream. The cache tells the scheduler, from a
+register, whether an RD picked in the next cycle would find its two fill cycles free
+in its way and in the write register. At a read latency of 2 a fill's first word
+would meet a write's second word in the write register, and a write is therefore not
+admitted in a cycle in which an RD is on the command pins. At longer latencies no
+admission reaches the fill cycles of an RD sent in the same cycle.
+
+Admission
+~~~~~~~~~
+
+A request enters the request register only when each resource it could need is
+free and reserved for it, because nothing after C0 can stall. The resources are:
+
+- its data cycles in every way, C3 and C4 for a read and C3 to C6 for a write, since
+  a write miss with a dirty victim reads the victim before writing
+- its tag write cycle
+- a response FIFO entry
+- a miss-table entry
+- a write-buffer slot
+
+What turns out not to be needed is released at C2, and the miss-table writes and
+frees decided at C2 are made at C3. A request that is not yet admitted waits in
+front of C0, at the head of the request link or in its miss-table entry. C0 holds one
+candidate. Replays and retries of miss-table entries displace a link request that is
+not admitted, because a link request that needs a miss-table entry would otherwise
+block the replays that free one, and C0 stays empty for one cycle after a link
+request is admitted. A prefetch passes C0 one line at a time under the same rule,
+but books no data cycles, since it returns no data.
+
+A read or write miss reads its dirty victim in its own C3 and C4. Only a prefetch's
+dirty victim is read out separately, in the next free pair of its way at least seven
+cycles ahead, one victim at a time, and the prefetch's RD is not sent before that
+read. While a read or a write waits at C0 for its data
+cycles, the scheduler sends no RD whose fill would take the next free pair. A
+waiting request is thus admitted within one read latency.
+
+Tag order and pinning
+~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads the tag macros of its set's parity in C1, and every tag write is made
+in the C3 of the request that owns it, since fills write no tags. Two holds at C0
+follow. A request is not admitted while the request in C2 has the same set parity,
+whose tag write would otherwise meet the lookup (R3). A request is not admitted
+while a request to the same set is in C1 or C2, so that its lookup sees that
+request's tag write and its miss-table write or free (S3). Without the second hold a
+new request can link behind a miss-table entry that has just been freed and wait for
+ever. The holds apply to prefetches too. Consecutive prefetch lines use different
+sets, and the holds cost the fill stream nothing.
+
+When a miss allocates a way, the request's own tag write in C3 writes the new
+line's tag over the victim's, valid, and dirty for a write. This removes the victim
+and installs the new line in one tag-macro operation, which keeps a prefetch line to
+two operations on its parity (the lookup and the tag write) and the fill stream at
+one line every two cycles. With a separate tag write for each fill the stream
+measured 2.12 to 2.15 cycles per line. A dirty victim enters the write-buffer
+address table in the same cycle. A later read of the victim waits for its
+write-back, and a later write to it misses.
+
+Every lookup also searches the miss table, and a match there wins over a tag hit. A
+request whose line has an entry waits behind the newest entry of that line. The
+entries of one line thus form a chain in arrival order, and each replays once the entry
+ahead of it is released. No request therefore completes on a line before its fill.
+Without the rule, a request that hits a freshly filled line is answered before the
+miss that fetched it, which the message model showed. A failed fill is invalidated
+by its owner's replay, in that replay's C3 tag write.
+
+A way is pinned from its allocation until its fill is done, and it is never chosen
+as a victim twice. A read's fill is done when the read has replayed. A prefetch
+line whose fill completes without error needs no replay, and its way is released at
+the fill's second write. A miss whose set has every way pinned
+waits in the miss table and is retried whenever a way is released.
+
+The line register belongs to one write from its acceptance until the write has
+stored its second word in C6, including any time it waits in the miss table and its
+replay. A write at the head of the link is admitted only when the line register is
+free. At most one
+write is thus in flight, one every seven cycles, which is well above the link's rate
+of one write per five ck_emu cycles. Fills and replays pass a write blocked at the
+link's head, since they do not need the line register.
+
+Miss table
+~~~~~~~~~~
+
+The number of fills in flight follows from Little's law. At the default read latency
+of 28 an RD writes its second word 33 cycles after it is sent. With a few cycles
+from allocation through the command queue to the RD, and the replay after the fill,
+a fill holds its entry for about 40 cycles. A stream needs one fill every two
+cycles, which takes at least 20 fills outstanding. The miss table has 32 entries,
+which hold a full stream for up to 64 cycles per fill, and so also at the longest
+read latency. The command queue holds only commands not yet sent, and RDs already
+sent are tracked in order, because the DIMM returns them in order.
+
+Link FIFOs
+~~~~~~~~~~
+
+The response link moves one 128-bit beat per ck_emu cycle, and a read response of a
+header and four beats takes 20 ns. A read response fills three 256-bit entries of
+the response FIFO, one for the header and two for the data. An entry is reserved at
+C0, written 6 cycles later, seen on the ck_emu side after the pointer synchronizer
+(up to 3 ck_emu cycles), read out in 2 ck_emu cycles, and freed after the read
+pointer's synchronizer (up to 3 core cycles), about 31 ns in all. At the link rate
+of one entry per 8 ns about four entries are in this loop, and with a whole response
+being written the FIFO needs seven. It has eight.
+
+The request FIFO holds 8 beats. The emulator writes one beat per 4 ns, or one per
+3.2 core cycles, and the core side takes one every two cycles at most, since it
+presents each beat from a register that reloads only when empty. The pointer loop
+through both synchronizers takes about 16 ns, or four beats. The FIFO therefore
+never holds back the link while the core admits.
+
+Read alignment
+~~~~~~~~~~~~~~
+
+The lanes' words of one read arrive up to six cycles apart, with up to one cycle
+more from the synchronizers. Each lane holds its words until its read delay slot
+fires, L cycles after the read reached the lane, and L is trained to the latest
+lane's arrival plus four, one cycle more than the least that works. The deskew
+FIFO's eight entries cover the seven cycles of spread at one word per cycle, and the
+elastic buffer behind it gives the range beyond that.
+
+The deskew FIFO takes words from the elastic buffer only while it has room, and the
+elastic buffer's 16 entries hold the rest, 24 words in all. The elastic buffer stops
+popping while seven words are committed to the deskew FIFO, and its write side
+counts a word as stored until the read pointer has come back through its
+synchronizer. With both limits, a stream is served with L up to 15 cycles after the
+lane's arrival. The elastic
+buffer is otherwise read as soon as the synchronized write pointer shows a word. The
+rule and the training are given in the interface specification.
+
+Write buffer
+~~~~~~~~~~~~
+
+A dirty victim takes one write-buffer slot in every lane, reserved at C0. The slot
+stays taken until the burst has left the lane, three cycles after the write latency.
+Writes drain in batches. A batch starts when the occupied slots reach the depth less
+16, which leaves room for as many write-backs as the command queue holds, and stops
+at the depth less 32, after 16 writes. A batch then spends 32 cycles on data against
+about 22 on the read-to-write and write-to-read turnarounds. At the depth of 52 the
+marks are 36 and 20. A write-back that an RD of its line waits for is sent
+whatever the marks.
+
+Scheduler
+---------
+
+The scheduler sends at most one command per cycle and closes its pick and the
+bank-state update in that cycle. Each queue entry keeps registered ready flags for
+its next command, computed from the bank timers one cycle ahead, and the pick is an
+age-ordered select among 16 flags.
+
+The rules, in order of priority, are:
+
+1. a refresh, when REFs are owed and no row hit is queued, or when eight are owed,
+   which holds the queue, closes every bank with PREA and sends REF until none is
+   owed
+2. a column command (RD or WR) to an open row whose timers allow it, oldest first,
+   where an RD also needs its fill cycles free and no read-error recovery running
+3. ACT for the oldest entry whose bank is closed
+4. PRE for the oldest entry whose bank is open to a row that no queued entry wants
+
+Two column commands of the same kind are never sent in consecutive cycles. One entry
+enters the queue per cycle, the oldest waiting read first, unless writes are
+draining, a write-back is urgent or no read is waiting. Write-backs move from the
+write-buffer address table into the queue only while writes drain or when urgent,
+urgent ones first and then by slot number.
+
+A command never passes an older command to the same line. A miss waits in the miss
+table until a queue entry is free, and its RD enters the queue only after any
+write-back of the same line, queued or still in the write-buffer address table, has
+been sent. That write-back is then urgent. Write-backs of one line are sent in the
+order they were allocated. Lines are compared on their low 16 bits only, which saves
+comparators in the 52-entry table. A write-back of another line can then hold a read
+and is made urgent, which costs time but never order. Since no queued command waits
+for a command outside the queue, the queue cannot deadlock. An RD for way w is sent
+only when the slot table reports its fill cycles free, and those cycles are booked
+in the same cycle.
+
+The commands are ACT, RD, WR, PRE, PREA, REF and MRS, sent in DFI phase 0 only, and
+encoded as in the command truth table of "Design of DDR3 protocol parsing logic
+based on FPGA" (section 2.2, Table 1), with the DDR4 ACT_n pin. The read and write
+delay slots in the lanes follow section 3.3 of the same paper. The write delay slot
+carries the write-buffer slot number beside each token, as the paper carries the
+address. The split into one data channel per byte lane behind a DFI interface, each
+with its own FIFO into the controller clock, follows "Design and implementation of
+DDR3 SDRAM controller based on FPGA" (section 3.2).
+
+New read and write latencies, DBI and CRC settings and an MRS from the ring are
+applied only when the scheduler is drained, with no command in flight, every delay
+slot empty and every loaded write-buffer slot sent. A slot is encoded for DBI when
+it is loaded, and a slot loaded before a change of the write DBI setting would
+otherwise leave with the old encoding.
+
+Resets and errors
+-----------------
+
+Each clock domain has its own reset, asserted asynchronously and released through
+``reset_sync`` in that domain. The synchronizer's output is retimed by two more
+flops without asynchronous reset, and only that copy is used, as a synchronous
+reset, so that assertion reaches every flop on the same edge and both edges are
+timed paths. Without the retiming, a reset arriving just before an edge could reach
+the ACT_n flop but not the CS_n flop, and the DIMM would see an MRS. Each lane
+releases its rck logic from the core reset through a synchronizer of its own, and
+the rck domains thus reset with ck_core. Reset and crossing synchronizers are not
+scan flops, and ``scan_mode`` holds every reset released.
+
+Each link FIFO resets as one unit. Either reset input, synchronized into each side,
+resets both sides, and neither side reports itself released until it has seen the
+other's release. Without this a one-sided reset moves one Gray pointer by several
+bits at once, and the other side reads stale beats. Every request in the core
+carries a stale flag. All flags are set while the core side sees a link reset, only
+newly accepted requests start with the flag clear, and a response whose flag is set
+is dropped while its DRAM work completes. A single epoch bit would not do, because
+two resets in a row restore it.
+
+A core reset restarts the bank timers, loses the refresh debt and leaves the tag
+macros with stale contents. The core therefore runs the start-up sequence of the
+interface specification, which invalidates every tag row and waits out the longest
+DRAM timings before the first command, and only then admits requests. Lanes drop
+words that arrive when no read expects them, which covers bursts still in flight.
+
+A lane whose deskew FIFO is empty when its delay slot fires raises
+``core_rd_error``. The late words would otherwise stay in the FIFO and shift every
+later read on that lane by one. The scheduler then sends no further RD, waits the
+longest read latency and the lane spread, completes the fills in flight with an
+error status and without installing them, and pulses ``core_rd_flush`` to every lane
+before it resumes. The ring records errors by lane, with a count.
+
+The ring's held parameter copy has no reset and changes only while no transfer is
+open. A ring reset during a transfer cannot change the values the core takes.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 40 16
+
+   * - crossing
+     - level
+     - scheme
+     - count
+   * - elastic buffer pointers
+     - lane
+     - Gray code into a two-flop synchronizer
+     - 2 buses per lane, 16 in all
+   * - elastic buffer words
+     - lane
+     - held in the buffer, read after the pointer is synchronized
+     - 8
+   * - link FIFO pointers
+     - top
+     - Gray code into a two-flop synchronizer
+     - 4 buses
+   * - link FIFO words
+     - top
+     - held, as above
+     - 2
+   * - link reset releases
+     - top
+     - level into a two-flop synchronizer
+     - 2
+   * - parameter and status transfers
+     - top
+     - held values, qualified by a synchronized request and acknowledge
+     - 2
+   * - core reset into rck
+     - lane
+     - reset synchronizer
+     - 8
+
+Every crossing has ``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency`` and a
+false path for hold. Each Gray bus's launch and capture flops are placed together,
+so that the skew between its bits stays under 150 ps although the ck_core tree
+arrives through the hierarchy. The per-instance report of Gray-bus skew and delay is
+read from flat timing with extracted parasitics.
+
+Floorplan
+---------
+
+The die is a wide rectangle of 520 by 225 um. The eight lanes line the south edge
+from west to east in byte order, with 8 um channels between them and a 12 um gap
+between lanes 3 and 4, which holds the PHY command ports and the ck_core port. The
+lane's width is set so that the eight lanes with their channels span the die, less
+a margin of about 10 um at each end for the top's routing around the row. Its height
+is set so that its cells fill 58% of its rows. The first estimate of 50 by 105 um
+assumed 20,000 cells, and the outline below follows the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - row of lanes and channels
+     - 500.6 um of the 520 um die width
+   * - lane width
+     - (500.6 - 6 x 8 - 12) / 8 = 55.08 um, of which 54.0 um are rows
+   * - lane cells at a write-buffer depth of 52
+     - 2,809 um2 after scan insertion, taps included
+   * - lane rows at 58% utilization
+     - 2,809 / 0.58 / 54.0 = 89.7 um, rounded to 332 rows (89.64 um)
+   * - lane outline
+     - 55.08 by 90.72 um
+   * - die height
+     - 225 um, for the lanes (90.7 um), the return band, the data macro rows
+       (84 um) and the link crossings in the north
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - region
+     - place
+   * - lanes 0 to 7
+     - south edge, west to east in byte order, all in orientation R0, the row
+       centred on the die
+   * - PHY command ports and ck_core port
+     - south edge, in the gap between lanes 3 and 4
+   * - return and write-back registers, lane bus
+     - band of 12.4 um above the lanes
+   * - data macros, half 0 (ways 0 to 3)
+     - row above lanes 0 to 3, ways 0 and 1 facing each other across a 12 um
+       channel centred over the channel between lanes 0 and 1, ways 2 and 3 over
+       the channel between lanes 2 and 3, the western macro of each pair mirrored
+   * - data macros, half 1 (ways 0 to 3)
+     - row above lanes 4 to 7, as above
+   * - tag macros
+     - die centre at the height of the data macros, even sets west (mirrored) and
+       odd sets east of a 12 um channel, ways stacked from the bottom
+   * - request pipeline, miss table, scheduler
+     - centre, around the tag macros
+   * - link crossings
+     - north edge centre, the request link west of the response link
+   * - register ring, reset synchronizers, scan ports
+     - west edge
+
+Each lane's 32-bit return word goes only to the four macros of its half, and no
+return wire crosses the die centre. The hit path joins the two halves at the
+response crossing in the north. Lanes are placed in one orientation and share one
+timing view. A 256x128 macro is 16.7 by 84 um with its pins on one long edge. Each
+half's four macros and two channels take about 91 um of the 244 um above its lanes.
+No top channel is wider than 12 um. Outlines are fixed at RTL freeze.
+
+A lane's PHY pins are on its south edge, read bits in the west half, rck in the
+middle and write bits in the east half, and its core pins are on its north edge,
+read return in the west half, ck_core in the middle and write-back in the east half.
+Pins on these edges use M5. Lanes and macros are placed on a grid of 0.432 um, a
+common multiple of the 0.054 um site and the 0.048 um M5 pitch, so that every lane
+pin sits on a top track. The top's PHY port for a lane pin lies on the die edge
+right under it, and the two meet by a straight M5 stub.
+
+The lane's core-side ports each meet one register of the top in the band above the
+lanes, at most about 46 um away. That costs about 70 ps of buffered wire at SS, and
+with 55 ps clock to output, 25 ps setup, 100 ps of ck_core skew and 50 ps margin,
+the top keeps 300 ps of each cycle on these ports, which is the lane's input and
+output budget there.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - tree
+     - limit
+     - budget
+   * - ck_core insertion, port to any register
+     - 600 ps
+     - 350 ps from the port to the lanes' ck_core pins, 250 ps inside a lane
+   * - ck_core skew, all registers of both levels
+     - 100 ps
+     - 40 ps inside a lane, 60 ps between lane pins and top registers
+   * - rck insertion, lane pin to any register
+     - 350 ps
+     - the PHY's read-gate training range
+   * - rck skew
+     - 80 ps
+     - inside the lane
+   * - PHY port registers of each clock
+     - within 60 ps of its mean arrival
+     - at SS and FF, inside the sign-off window of 5% of the period (62.5 ps)
+
+The ck_core root is the south-edge port in the command gap. A trunk runs east and
+west in the band above the lanes and feeds each lane's ck_core pin on its north
+edge, the macro groups and the top logic. The top tree is balanced against the
+lanes' own insertion as their timing view gives it, and the SRAM clock pins are
+joined to the register tree after it is built. Each rck enters its lane on the south
+edge.
+
+The PHY port registers are the lanes' capture registers on rck, the lanes'
+write-port registers on ck_core and the top's command registers on ck_core. The 26
+command registers sit near the ck_core root and would be clocked about 90 ps before
+the 304 write-port registers inside the lanes. Their branch is delayed to match the
+lanes' port registers as the lane's timing view gives them.
+
+Clock gates (ICGx1) are used for the write-buffer slots, the elastic-buffer and
+deskew entries, the link FIFO entries and the wide pipeline registers (line,
+return and response registers), with their test enable on ``scan_en``.
+
+Power grid
+----------
+
+Lanes route signals on M2 to M6. They have followpin rails on M1 and M2 and straps
+on M5 and M6 at a 5.4 um pitch, and the M6 straps are the lane's supply pins. The
+top routes signals up to M7, and M8 and M9 carry its power. The top has the same
+rails and M5 and M6 straps as the lane over its own cells, M7 straps at a 10.8 um
+pitch that cross the lanes' M6 supply pins, and M8 and M9 straps 1.6 um wide at a
+16.2 um pitch, whose M9 straps are the top's supply pins. The SRAMs' M4 rails join
+the M5 straps across them.
+
+Static IR drop is at most 3% per rail. The drop inside a lane adds to the top's drop
+at the lane's pins, and the limit is divided between the levels, 1% in the lane and
+2% at the top. The lane's straps carry only its own current across at most 91 um,
+while the top carries every lane's and every macro's current from the die edge. The
+macros are taken at 9 mW for each 256x128 and 1.5 mW for each 64x28, 84 mW in all,
+concentrated in the two data-macro rows.
+
+Scan and test
+-------------
+
+Every functional flop is a scan flop except the synchronizers. Chains never cross a
+clock domain, and each level has at least one chain per clock it owns. The lanes'
+chains are brought to top ports. ASAP7's scan flop has only an inverted output and
+no reset. Chains can therefore invert, and all reset logic is synchronous. The
+chains are stitched by location by the project's own script after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - scan_in bit
+     - level
+     - clock
+     - length (estimate before synthesis)
+   * - 2k
+     - lane k
+     - ck_core
+     - about 4,500 flops
+   * - 2k+1
+     - lane k
+     - rck
+     - about 630 flops
+   * - 16 to 19
+     - top
+     - ck_core
+     - about 1,900 flops each
+   * - 20
+     - top
+     - ck_emu
+     - about 1,200 flops
+   * - 21
+     - top
+     - ck_ring
+     - about 750 flops
+
+The lane's ck_core chain is the longest, 45 us per load at 100 MHz.
+
+Protocol models
+---------------
+
+The cache's ordering and replay rules are checked by two Murphi models, which
+``make model`` runs outside CI with Rumur, each run within five minutes. The models
+follow the design as built, with the new tag installed at allocation and fills that
+write data only. They check ownership (one way per line, one owner per line and per
+way, an owner's way holds its line), data (a clean line equals the DIMM, a read
+returns the last value written before it, and the DIMM and the cache hold the last
+value once drained), order (requests to one line complete in arrival order,
+prefetches excepted), that no request other than the owner's replay completes on a
+line whose fill is open, that no RD passes a write-back of its line, that no message
+arrives that a state does not expect, and deadlock. The pipeline model also checks
+every macro in every cycle, for two accesses to one tag or data macro and two writes
+through the common write register, and that no entry waits behind an entry that has
+already left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - model
+     - what it covers
+     - what it leaves out
+   * - message model
+     - the messages between the emulator, the cache, the scheduler and the DIMM,
+       each step atomic, with every line in one set (three lines, two ways, two
+       outstanding requests, two miss entries, one queue entry, two write slots)
+     - cycle timing and the slot table, the link crossings, DRAM timing, refresh,
+       watermarks, resets and stale flags, and prefetches of more than one line
+   * - pipeline model
+     - the request pipeline one cycle per rule, with the slot table (10 cycles),
+       the miss table, the tags and the write slots, at two sets of one tag-macro
+       parity, two ways, three lines, two outstanding requests, two miss entries
+       and a read latency of 2, and in three smaller runs (one write slot, three
+       outstanding requests, and one way per set with failing fills, the only size
+       that reaches a set whose ways are all pinned)
+     - each way's pair of data macros as one macro, the command queue (a waiting
+       RD is picked at once, without bank timing, refresh or recovery), DRAM
+       timing, the response FIFO reservation and response timing, resets and
+       stale flags, framing errors, prefetches of more than one line, and the
+       read-out engine's three search cycles
+
+The default pipeline run checks deadlock as a state that no rule changes. The
+stronger check, that a drained state can always be reached, runs only in the smaller
+sizes, and a livelock that needs the default size would not be found. The fill rate
+(R2) is a throughput property and is not checked.
+
+Six variants of the pipeline model each put back one fault and must end with a
+counterexample. The design as built gives no counterexample in any of the clean
+runs. Every counterexample became a directed case of the testbench, replayed by
+``test=cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - rule taken out
+     - counterexample
+     - case
+   * - RD waits for a write-back of its line (message model)
+     - V is written and evicted by a read of A, and a read of V sends its RD before
+       V's WR, which returns stale data
+     - ``rd_waits_for_write_back``
+   * - miss-table match ahead of a tag hit (message model)
+     - a second read of A hits the filled line and is answered before the first
+       read's replay
+     - ``order_requests_behind_fill``
+   * - slot table as deep as the fill distance (R1)
+     - a fill's second word lies beyond the table, and a later admission reads
+       that way in the same cycle
+     - ``r1_fill_behind_table``
+   * - parity hold (R3)
+     - two requests to two sets of one parity, admitted two cycles apart, and the
+       second's lookup meets the first's tag write
+     - ``r3_lookup_meets_tag_write``
+   * - tag installed at allocation (S1)
+     - a read's fill writes a way whose tag still names the victim, and a later
+       read of the victim hits it and returns the wrong data
+     - ``s1_write_to_victim_during_fill``
+   * - line register kept by a waiting write (S2)
+     - a second write's data is stored by the first write's replay
+     - ``s2_waiting_write_keeps_line_register``, ``s2_prefetch_then_writes``
+   * - same-set hold (S3)
+     - a prefetch admitted one cycle after a replay of its line links behind the
+       replaying entry after that entry has left, and waits for ever
+     - ``s3_prefetch_behind_replay``, ``s3_prefetch_behind_write``
+   * - no write beside an RD at read latency 2
+     - a write's second word and a fill's first word meet in the write register
+     - ``write_beside_rd_at_latency_2``
+
+The first versions of the models checked the plan's earlier scheme, in which a miss
+invalidated the victim's tag and the fill wrote the new tag. Their message model
+showed the two rules that still stand, that an RD must not pass a write-back of its
+line and that a request waits behind its line's open entry even when the tag is
+valid. In the scheme as built that second rule is the whole of the protection, since
+a line's tag is valid from its allocation.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and the
+interface specification by an engineer other than the RTL's authors. It drives the
+emulator link and the ring, models the DIMM and the PHY as the interface
+specification assumes them, checks every DRAM timing rule, and compares every
+response against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - content
+   * - ``test=workload``
+     - sustained prefetch of row-hit lines, which prints ``FIGURE
+       fill_cycles_per_line`` (core cycles per line over 1,024 consecutive fills)
+       and gives the activity for power
+   * - ``test=random``
+     - random traffic from two seeds, one of them with DBI and CRC changed by ring
+       updates and MRS
+   * - ``test=resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after it
+   * - ``test=core_reset``
+     - core resets right after REF, ACT and WR with reads outstanding
+   * - ``test=latency``
+     - training, a read latency one cycle short and then correct, fills under hits
+       at the shortest and the longest latency, and malformed requests
+   * - ``test=hazards``
+     - directed cases of the design review on one line, one set and one macro
+   * - ``test=storm``
+     - one-set storm, full write buffer and refresh under full load
+   * - ``test=cases``
+     - the directed cases of the test inputs, most of them counterexamples of the
+       protocol models
+
+A separate alignment run, outside the sign-off bench, gives every lane a free random
+rck phase and an arrival spread over six cycles, and checks at the data macros' pins
+that every lane's word of every fill is written in the same cycle at the programmed
+latency. The design review table names the runs that cover each finding.
+
+With the DIMM and PHY that the interface specification assumes, the smallest working
+read latency is about 25. The directed cases written for a read latency of 2 are
+therefore replayed at the trained latency, and the write beside an RD, a hazard
+only at that latency, is covered by the pipeline model alone.
+
+Targets that the project measures itself
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 28 26
+
+   * - target
+     - limit
+     - result
+   * - fill rate, ``fill_cycles_per_line``
+     - at most 2.0
+     - open
+   * - SLVT cells
+     - at most 28% of cells
+     - open
+   * - lane utilization
+     - 58%
+     - open
+   * - top channels
+     - at most 12 um wide
+     - open
+   * - ck_core insertion and skew, flat
+     - 600 ps and 100 ps
+     - open
+   * - rck insertion and skew, each lane
+     - 350 ps and 80 ps
+     - open
+   * - Gray bus skew and delay, every instance, extracted
+     - 150 ps between bits, 1.0 ns per bit
+     - open
+   * - PHY port registers, each clock
+     - within 60 ps of the mean
+     - open
+   * - flat timing across the hierarchy
+     - no violation
+     - open
+   * - static IR drop
+     - 1% in the lane, 2% at the top
+     - open
+   * - scan shift simulation
+     - every chain
+     - open
+   * - four-state simulation after reset
+     - no control output unknown
+     - open
+   * - all lanes written in the same cycle at random phases and a six-cycle spread
+     - every read
+     - open
+
+References
+----------
+
+- "Design of DDR3 protocol parsing logic based on FPGA", section 2.2, Table 1 (command
+  truth table), and section 3.3 (delay slots).
+- "Design and implementation of DDR3 SDRAM controller based on FPGA", section 3.2
+  (physical layer with one data channel and clock-domain FIFO per byte lane).
