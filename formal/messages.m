@@ -1,11 +1,13 @@
 -- Messages between the emulator, the cache, the scheduler and the DIMM, at
--- transaction level. Every line maps to one set of two ways, so all requests
--- collide on it. Each step (admission with its lookup, a victim read-out, a
--- command issue with the DIMM's action, a fill, a replay) is atomic. Left
--- out: cycle timing and the slot table (the pipeline model has them), the
--- link crossings, DRAM timing, refresh, watermarks, resets, error responses
--- and prefetch runs of more than one line. The command queue has one entry
--- to fit five minutes.
+-- transaction level, with the cache's rules as built: an allocation puts the
+-- new line's tag over its victim's at once, requests to a line with an open
+-- miss entry wait behind it, the fill writes data only, and a good prefetch
+-- fill completes without a replay. Every line maps to one set of two ways, so
+-- all requests collide on it. Each step is atomic. Left out: cycle timing and
+-- the slot table (the pipeline model has them), the link crossings, DRAM
+-- timing, refresh, watermarks, resets, framing errors and prefetch runs of
+-- more than one line. The command queue has one entry to fit five minutes.
+-- FILL_ERRORS 1 lets any fill fail.
 
 const
   LINES: 3;
@@ -15,6 +17,7 @@ const
   QUEUE_ENTRIES: 1;
   WRITE_SLOTS: 2;
   VALUES: 2;
+  FILL_ERRORS: 0;
 
 type
   Line: scalarset(LINES);
@@ -44,6 +47,7 @@ type
     has_pred: boolean;
     pred: MissIndex;
     slot: Slot;
+    failed: boolean;
   end;
 
   WriteState: enum { WB_FREE, WB_LOADING, WB_LOADED, WB_QUEUED };
@@ -186,7 +190,7 @@ end;
 
 -- responses
 
-procedure respond(op: Op; txn: Txn; l: Line; data: Value);
+procedure respond(op: Op; txn: Txn; l: Line; data: Value; failed: boolean);
 begin
   if !busy[txn] then
     error "response to a transaction that is not outstanding";
@@ -197,7 +201,7 @@ begin
   if exists u: Txn do ahead[txn][u] endexists then
     error "requests to one line completed out of arrival order";
   endif;
-  if op = OP_READ & data != expected[txn] then
+  if op = OP_READ & !failed & data != expected[txn] then
     error "read returned a value other than the last written";
   endif;
   busy[txn] := false;
@@ -249,19 +253,24 @@ var dirty: boolean;
 begin
   used := false;
   if line_hit(l) then
+    if exists n: MissIndex do
+         miss[n].state != MISS_FREE & miss[n].state != MISS_WAIT & miss[n].line = l
+       endexists then
+      error "a lookup hit a line whose fill is open";
+    endif;
     v := hit_way(l);
     switch op
       case OP_READ:
-        respond(op, txn, l, way_data[v]);
+        respond(op, txn, l, way_data[v], false);
       case OP_WRITE:
         assert line_busy "write without line data";
         way_data[v] := line_data;
         tag_dirty[v] := true;
         line_busy := false;
         undefine line_data;
-        respond(op, txn, l, 0);
+        respond(op, txn, l, 0, false);
       case OP_PREFETCH:
-        respond(op, txn, l, 0);
+        respond(op, txn, l, 0, false);
     endswitch;
     return;
   endif;
@@ -285,11 +294,13 @@ begin
     way_data[w] := line_data;
     line_busy := false;
     undefine line_data;
-    respond(op, txn, l, 0);
+    respond(op, txn, l, 0, false);
     return;
   endif;
 
-  -- read or prefetch miss: victim tag invalid at once, way pinned
+  -- read or prefetch miss: the new line's tag replaces the victim's at once,
+  -- and the way is pinned; a read owner reads its dirty victim in its own
+  -- data cycles, a prefetch's victim waits for a free pair
   used := true;
   miss[m].op := op;
   miss[m].txn := txn;
@@ -298,16 +309,20 @@ begin
   miss[m].has_pred := false;
   undefine miss[m].pred;
   undefine miss[m].slot;
-  if dirty then
+  miss[m].failed := false;
+  if dirty & op = OP_PREFETCH then
     miss[m].state := MISS_READOUT;
     miss[m].slot := s;
   else
+    if dirty then
+      load_victim(s, way_data[w]);
+    endif;
     miss[m].state := MISS_WAITQUEUE;
     undefine way_data[w];
   endif;
-  tag_valid[w] := false;
+  tag_valid[w] := true;
   tag_dirty[w] := false;
-  undefine tag_line[w];
+  tag_line[w] := l;
   pinned[w] := true;
 end;
 
@@ -605,33 +620,46 @@ ruleset i: 0..QUEUE_ENTRIES-1 do
   end;
 endruleset;
 
--- fill writes the pinned way and its tag
+-- fill writes the pinned way's data; the tag is already the line's
+-- A good prefetch fill completes here. A read fill, or a failed one, replays.
 
-rule "cache fill"
-  return_count > 0
-==>
-var d: FillReturn;
-var w: Way;
-begin
-  d := return_queue[0];
-  for i: 0..MISS_ENTRIES-2 do
-    return_queue[i] := return_queue[i+1];
-  endfor;
-  undefine return_queue[MISS_ENTRIES-1];
-  return_count := return_count - 1;
-  if miss[d.fill].state != MISS_ISSUED then
-    error "fill for an entry that has no RD issued";
-  endif;
-  w := miss[d.fill].way;
-  if !pinned[w] | tag_valid[w] then
-    error "fill into a way that is not reserved for it";
-  endif;
-  tag_valid[w] := true;
-  tag_dirty[w] := false;
-  tag_line[w] := miss[d.fill].line;
-  way_data[w] := d.data;
-  miss[d.fill].state := MISS_REPLAY;
-end;
+ruleset fail: boolean do
+  rule "cache fill"
+    return_count > 0 & (fail -> FILL_ERRORS = 1)
+  ==>
+  var d: FillReturn;
+  var w: Way;
+  var m: MissIndex;
+  begin
+    d := return_queue[0];
+    for i: 0..MISS_ENTRIES-2 do
+      return_queue[i] := return_queue[i+1];
+    endfor;
+    undefine return_queue[MISS_ENTRIES-1];
+    return_count := return_count - 1;
+    m := d.fill;
+    if miss[m].state != MISS_ISSUED then
+      error "fill for an entry that has no RD issued";
+    endif;
+    w := miss[m].way;
+    if !pinned[w] | !tag_valid[w] | tag_line[w] != miss[m].line then
+      error "fill into a way that does not hold its line";
+    endif;
+    if fail then
+      way_data[w] := (d.data + 1) % VALUES;
+    else
+      way_data[w] := d.data;
+    endif;
+    if miss[m].op = OP_PREFETCH & !fail then
+      respond(OP_PREFETCH, miss[m].txn, miss[m].line, 0, false);
+      pinned[w] := false;
+      release_miss(m);
+    else
+      miss[m].state := MISS_REPLAY;
+      miss[m].failed := fail;
+    endif;
+  end;
+endruleset;
 
 -- replay answers the miss and unpins the way
 
@@ -643,12 +671,17 @@ ruleset m: MissIndex do
   begin
     w := miss[m].way;
     assert tag_valid[w] & tag_line[w] = miss[m].line "replay lost its line";
-    if miss[m].op = OP_READ then
-      respond(OP_READ, miss[m].txn, miss[m].line, way_data[w]);
-    elsif miss[m].op = OP_PREFETCH then
-      respond(OP_PREFETCH, miss[m].txn, miss[m].line, 0);
+    if miss[m].failed then
+      -- a failed fill is invalidated by its owner's replay
+      respond(miss[m].op, miss[m].txn, miss[m].line, 0, true);
+      tag_valid[w] := false;
+      tag_dirty[w] := false;
+      undefine tag_line[w];
+      undefine way_data[w];
+    elsif miss[m].op = OP_READ then
+      respond(OP_READ, miss[m].txn, miss[m].line, way_data[w], false);
     else
-      error "write entry in replay";
+      error "entry other than a read in replay";
     endif;
     pinned[w] := false;
     release_miss(m);
@@ -662,11 +695,10 @@ invariant "one way per line"
     (v != w & tag_valid[v] & tag_valid[w]) -> tag_line[v] != tag_line[w]
   endforall endforall;
 
-invariant "no valid copy while a fill is pending"
+invariant "an owner's way holds its line"
   forall m: MissIndex do
-    (miss[m].state = MISS_READOUT | miss[m].state = MISS_WAITQUEUE
-     | miss[m].state = MISS_QUEUED | miss[m].state = MISS_ISSUED)
-    -> !line_hit(miss[m].line)
+    (miss[m].state != MISS_FREE & miss[m].state != MISS_WAIT)
+    -> (tag_valid[miss[m].way] & tag_line[miss[m].way] = miss[m].line)
   endforall;
 
 invariant "one fill per line"
@@ -695,7 +727,7 @@ invariant "pinned way has a fill"
 
 invariant "clean line equals the dimm"
   forall w: Way do
-    (tag_valid[w] & !tag_dirty[w] & !write_back_held(tag_line[w]))
+    (tag_valid[w] & !tag_dirty[w] & !write_back_held(tag_line[w]) & !pinned[w])
     -> way_data[w] = memory[tag_line[w]]
   endforall;
 

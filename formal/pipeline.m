@@ -1,49 +1,47 @@
--- The cache request pipeline, cycle by cycle, with its tables. One rule is
--- one ck_core cycle, and the emulator's requests arrive between cycles.
--- Sizes are cut to fit five minutes: two sets of two ways, three lines (two
--- in set 0, one in set 1), two outstanding requests, two miss entries, two
--- write slots, a fill distance of three cycles and a slot table of eight.
--- A way's two data macros are one macro here, and a line carries one value,
--- written with its second word, so a torn line shows only as a macro
--- conflict. The scheduler issues an eligible RD at once and may hold a WR
--- without limit, with no command queue (its order and capacity are in the
--- message model), and the DIMM acts on a command in its issue cycle. Left
--- out: the response FIFO reservation, refresh, resets, error responses,
--- prefetch runs of more than one line, and the rule that holds RD issue
--- while a request waits for its data cycles (a progress rule only).
+-- The cache request pipeline as built, cycle by cycle, with its tables. One
+-- rule is one ck_core cycle, and the emulator's requests arrive between
+-- cycles. Sizes: two sets of two ways that share one tag macro pair, three
+-- lines (two in set 0), two outstanding requests, two miss entries, two write
+-- slots, read latency 2 (fill words 6 and 7 cycles after the RD) and a slot
+-- table of ten cycles. A way's data macros are one macro, and a line carries
+-- one value, written with its second word. The RD of a waiting entry may be
+-- picked in the next cycle and is then sent at once (no command queue,
+-- bank timing or refresh), a WR may wait without limit, and the DIMM acts on
+-- a command in the cycle it is sent. Victim choice is free among the open ways.
+-- The prefetch read-out search and booking take one cycle. Left out: the
+-- response FIFO, resets and stale flags, the prefetch acknowledge's pass
+-- through C0, and prefetch runs of more than one line.
 --
--- CHECK_DRAIN 1 adds the property that a drain is always reachable. It is
--- run at one write slot, and at three outstanding requests with one line per
--- set, since at the default size it does not finish in five minutes.
---
--- FAULT puts back one fault of the design review:
---   0 none, 1 slot table shorter than the fill distance (R1),
---   2 no wait for a booked tag write at C1 (R3), 3 victim tag left valid (S1),
---   4 line register overwritten while a write waits (S2),
---   5 lookup not held behind an earlier tag write of its set (S3)
+-- CHECK_DRAIN 1 adds the property that a drain is always reachable, and
+-- FILL_ERRORS 1 lets any fill fail. FAULT puts one fault back:
+--   1 slot table shorter than the fill distance (R1),
+--   2 no hold for the tag write of the request in C2 (R3),
+--   3 allocation leaves the victim's tag in place (S1),
+--   4 line register released while a write waits (S2),
+--   5 no same-set hold (S3),
+--   6 write admitted beside an RD on the command pins at latency 2
 
 const
   FAULT: 0;
   CHECK_DRAIN: 0;
+  FILL_ERRORS: 0;
 
   SETS: 2;
+  PARITIES: 1;
   WAYS: 2;
   LINES: 3;
   TRANSACTIONS: 2;
   MISS_ENTRIES: 2;
   WRITE_SLOTS: 2;
   VALUES: 2;
-  DEPTH: 8;
-  FILL_NORMAL: 3;
-  FILL_LONG: 7;
-
-  -- offsets from the admission cycle: C0 +1, C1 +2, C2 +3, C3 +4 .. C6 +7
-  LOOKUP: 2;
-  FIRST_DATA: 4;
+  DEPTH: 10;
+  LATENCY: 2;
+  READOUT_FIRST: 7;
 
 type
   Set: 0..SETS-1;
-  Way: 0..WAYS-1;
+  Parity: 0..PARITIES-1;
+  Way: scalarset(WAYS);
   Line: 0..LINES-1;
   Txn: scalarset(TRANSACTIONS);
   MissIndex: 0..MISS_ENTRIES-1;
@@ -53,7 +51,8 @@ type
   Time: 0..DEPTH+1;
   Op: enum { OP_READ, OP_WRITE, OP_PREFETCH };
 
-  Action: enum { ACT_NONE, ACT_READ, ACT_WRITE_HIT, ACT_WRITE_MISS, ACT_ALLOC };
+  Action: enum { ACT_NONE, ACT_READ, ACT_WRITE, ACT_PREFETCH, ACT_OWNER, ACT_FAILED,
+                 ACT_BEHIND, ACT_PIN };
 
   Stage: record
     valid: boolean;
@@ -62,18 +61,29 @@ type
     line: Line;
     entry: MissIndex;
     replay: boolean;
+    failed: boolean;
+    -- registered at C1 for C2
     snap_valid: array[Way] of boolean;
     snap_dirty: array[Way] of boolean;
     snap_line: array[Way] of Line;
+    snap_pinned: array[Way] of boolean;
+    snap_match: boolean;
+    snap_match_index: MissIndex;
+    -- C2 outcome, made in C3
     action: Action;
     way: Way;
-    dirty_victim: boolean;
+    victim_read: boolean;
+    victim_line: Line;
     slot: Slot;
+    pred: MissIndex;
+    pred_gone: boolean;
+    release_seen: boolean;
+    keep_data: array[Way] of array[0..3] of boolean;
     data: Value;
   end;
 
-  MissState: enum { MISS_FREE, MISS_RESERVED, MISS_WAIT, MISS_READOUT, MISS_WAITQUEUE,
-                    MISS_ISSUED, MISS_READY, MISS_REPLAY };
+  MissState: enum { MISS_FREE, MISS_RESERVED, MISS_WAIT, MISS_PIN, MISS_READY, MISS_REPLAY,
+                    MISS_VICTIM, MISS_EVICT, MISS_NEED_READ, MISS_PICKED, MISS_ISSUED };
 
   MissEntry: record
     state: MissState;
@@ -81,10 +91,11 @@ type
     txn: Txn;
     line: Line;
     way: Way;
-    has_pred: boolean;
+    owner: boolean;
+    tail: boolean;
     pred: MissIndex;
     slot: Slot;
-    booked: boolean;
+    failed: boolean;
     time: Time;
     data: Value;
   end;
@@ -100,11 +111,16 @@ type
 
   Link: record
     valid: boolean;
+    loaded: boolean;
     op: Op;
     txn: Txn;
     line: Line;
     data: Value;
   end;
+
+  Source: enum { SOURCE_NEW, SOURCE_REPLAY };
+
+  EvictState: enum { EVICT_IDLE, EVICT_SEARCH, EVICT_COUNT };
 
 var
   -- emulator
@@ -116,8 +132,13 @@ var
   golden: array[Line] of Value;
   link: Link;
 
-  -- request pipeline, stage 0 is the request register
-  stage: array[0..6] of Stage;
+  -- request register and stages C1 to C6
+  c0_valid: boolean;
+  c0_source: Source;
+  c0_entry: MissIndex;
+  replay_valid: boolean;
+  replay_index: MissIndex;
+  stage: array[1..6] of Stage;
   line_busy: boolean;
   line_data: Value;
 
@@ -126,15 +147,25 @@ var
   tag_dirty: array[Set] of array[Way] of boolean;
   tag_line: array[Set] of array[Way] of Line;
   way_data: array[Set] of array[Way] of Value;
-  pinned: array[Set] of array[Way] of boolean;
 
   -- slot table, offset 0 is the current cycle
   data_booked: array[Way] of array[Offset] of boolean;
-  tag_booked: array[Way] of array[Set] of array[Offset] of boolean;
+  write_booked: array[Offset] of boolean;
 
   miss: array[MissIndex] of MissEntry;
 
+  -- prefetch victim read-out
+  evict_state: EvictState;
+  evict_entry: MissIndex;
+  second_read: boolean;
+  second_set: Set;
+  second_way: Way;
+  second_slot: Slot;
+
   -- scheduler
+  fill_free: array[Way] of boolean;
+  picked_valid: boolean;
+  picked_entry: MissIndex;
   write_table: array[Slot] of WriteEntry;
   write_count: 0..WRITE_SLOTS;
   write_reserved: 0..WRITE_SLOTS;
@@ -147,9 +178,9 @@ var
 function fill_distance(): Time;
 begin
   if FAULT = 1 then
-    return FILL_LONG;
+    return DEPTH - 1;
   endif;
-  return FILL_NORMAL;
+  return LATENCY + 4;
 end;
 
 function set_of(l: Line): Set;
@@ -157,14 +188,19 @@ begin
   return l % SETS;
 end;
 
+function parity_of(l: Line): Parity;
+begin
+  return set_of(l) % PARITIES;
+end;
+
+function in_table(k: 0..DEPTH+4): boolean;
+begin
+  return k < DEPTH;
+end;
+
 function line_present(l: Line): boolean;
 begin
   return exists w: Way do tag_valid[set_of(l)][w] & tag_line[set_of(l)][w] = l endexists;
-end;
-
-function set_has_unpinned(s: Set): boolean;
-begin
-  return exists w: Way do !pinned[s][w] endexists;
 end;
 
 function active(m: MissIndex): boolean;
@@ -172,16 +208,17 @@ begin
   return miss[m].state != MISS_FREE & miss[m].state != MISS_RESERVED;
 end;
 
-function chain_tail(l: Line): MissIndex;
+-- the owner's fill has not yet put good data in its way
+function fill_open(m: MissIndex): boolean;
 begin
-  for m: MissIndex do
-    if active(m) & miss[m].line = l then
-      if !exists n: MissIndex do active(n) & miss[n].has_pred & miss[n].pred = m endexists then
-        return m;
-      endif;
-    endif;
-  endfor;
-  error "chain without a tail";
+  return active(m) & miss[m].owner
+    & (miss[m].state = MISS_VICTIM | miss[m].state = MISS_EVICT | miss[m].state = MISS_NEED_READ
+       | miss[m].state = MISS_PICKED | miss[m].state = MISS_ISSUED | miss[m].failed);
+end;
+
+function owned(s: Set; w: Way): boolean;
+begin
+  return exists m: MissIndex do active(m) & miss[m].owner & set_of(miss[m].line) = s & miss[m].way = w endexists;
 end;
 
 function write_back_held(l: Line): boolean;
@@ -194,169 +231,161 @@ begin
   return WRITE_SLOTS - write_count - write_reserved;
 end;
 
-function in_table(k: 0..DEPTH+2): boolean;
+-- the fill that writes its second word in this cycle
+function fill_done_now(m: MissIndex): boolean;
 begin
-  return k < DEPTH;
+  return miss[m].state = MISS_ISSUED & miss[m].time = 0;
 end;
 
--- admission candidates: the link head, or a miss entry ready to replay
-
-function candidate_valid(c: 0..MISS_ENTRIES): boolean;
+-- a good prefetch fill completes in this cycle and frees its entry
+function prefetch_frees_now(m: MissIndex; fail: boolean): boolean;
 begin
-  if c = MISS_ENTRIES then
-    return link.valid;
-  endif;
-  return miss[c].state = MISS_READY
-    | (miss[c].state = MISS_WAIT & !miss[c].has_pred
-       & (line_present(miss[c].line) | set_has_unpinned(set_of(miss[c].line))));
+  return fill_done_now(m) & miss[m].op = OP_PREFETCH & !fail;
 end;
 
-function candidate_op(c: 0..MISS_ENTRIES): Op;
+function c0_op(): Op;
 begin
-  if c = MISS_ENTRIES then
+  if c0_source = SOURCE_NEW then
     return link.op;
   endif;
-  return miss[c].op;
+  return miss[c0_entry].op;
 end;
 
-function candidate_line(c: 0..MISS_ENTRIES): Line;
+function c0_line(): Line;
 begin
-  if c = MISS_ENTRIES then
+  if c0_source = SOURCE_NEW then
     return link.line;
   endif;
-  return miss[c].line;
+  return miss[c0_entry].line;
 end;
 
-function data_span(op: Op): 0..4;
+-- an RD on phy_ca_* in this cycle
+function write_near(): boolean;
 begin
-  switch op
-    case OP_READ: return 2;
-    case OP_WRITE: return 4;
-    else return 0;
+  return FAULT != 6 & LATENCY = 2 & picked_valid;
+end;
+
+function read_room(): boolean;
+begin
+  return forall w: Way do !data_booked[w][3] & !data_booked[w][4] endforall;
+end;
+
+function write_room(): boolean;
+begin
+  return !write_booked[5] & !write_booked[6]
+    & forall w: Way do forall k: 3..6 do !data_booked[w][k] endforall endforall;
+end;
+
+-- the lookup in C1 must not meet the C3 tag write of the request now in C2
+function tag_clear(): boolean;
+begin
+  return FAULT = 2 | !(stage[2].valid & parity_of(stage[2].line) = parity_of(c0_line()));
+end;
+
+-- every earlier request to the set has passed its tag write
+function set_clear(): boolean;
+begin
+  return FAULT = 5
+    | !exists j: 1..2 do stage[j].valid & set_of(stage[j].line) = set_of(c0_line()) endexists;
+end;
+
+function other_clear(): boolean;
+begin
+  return set_clear() & write_slots_free() > 0
+    & (c0_source = SOURCE_REPLAY | exists m: MissIndex do miss[m].state = MISS_FREE endexists);
+end;
+
+function data_clear(): boolean;
+begin
+  switch c0_op()
+    case OP_READ: return read_room() & tag_clear();
+    case OP_WRITE: return write_room() & tag_clear() & !write_near();
+    else return tag_clear();
   endswitch;
 end;
 
--- every resource the request could need is free, and its lookup is safe
-function can_admit(c: 0..MISS_ENTRIES): boolean;
-var op: Op;
-var l: Line;
-var p: Set;
+function admit_now(): boolean;
 begin
-  if !candidate_valid(c) then
-    return false;
-  endif;
-  op := candidate_op(c);
-  l := candidate_line(c);
-  p := set_of(l);
-  if c = MISS_ENTRIES then
-    if !exists m: MissIndex do miss[m].state = MISS_FREE endexists then
-      return false;
-    endif;
-    if op = OP_WRITE & line_busy then
-      return false;
-    endif;
-  endif;
-  if write_slots_free() = 0 then
-    return false;
-  endif;
-  for w: Way do
-    for k: 0..3 do
-      if k < data_span(op) & data_booked[w][FIRST_DATA + k] then
+  return c0_valid & other_clear() & data_clear();
+end;
+
+-- a read or write waiting only for macro cycles stops new fills
+function hold(): boolean;
+begin
+  return c0_valid & other_clear() & !data_clear() & c0_op() != OP_PREFETCH;
+end;
+
+function fill_room(w: Way): boolean;
+var f: Time;
+begin
+  f := fill_distance();
+  for k: 2..3 do
+    if in_table(f + k) then
+      if data_booked[w][f + k] | write_booked[f + k] then
         return false;
       endif;
-    endfor;
-    if tag_booked[w][p][FIRST_DATA] then
-      return false;
     endif;
   endfor;
-  -- a lookup never meets a booked tag write on its macro
-  if FAULT != 2 & exists w: Way do tag_booked[w][p][LOOKUP] endexists then
-    return false;
-  endif;
-  -- an earlier request to the set has passed its tag write before the lookup
-  if FAULT != 5 & exists j: 0..1 do stage[j].valid & set_of(stage[j].line) = p endexists then
-    return false;
-  endif;
   return true;
 end;
 
--- replays and retries go first, lowest entry first, then the link
-function admission_choice(): 0..MISS_ENTRIES+1;
+function evict_blocks(w: Way): boolean;
 begin
-  for c: 0..MISS_ENTRIES do
-    if can_admit(c) then
-      return c;
-    endif;
-  endfor;
-  return MISS_ENTRIES + 1;
-end;
-
--- what C2 will do this cycle
-
-function c2_matches(): boolean;
-var l: Line;
-begin
-  l := stage[2].line;
-  if stage[2].replay then
-    return exists m: MissIndex do
-      m != stage[2].entry & active(m) & miss[m].line = l & !(miss[m].has_pred)
-    endexists;
+  if evict_state = EVICT_SEARCH then
+    return miss[evict_entry].way = w;
   endif;
-  return exists m: MissIndex do active(m) & miss[m].line = l endexists;
+  return evict_state = EVICT_IDLE
+    & exists m: MissIndex do miss[m].state = MISS_VICTIM & miss[m].way = w endexists;
 end;
+
+function rd_eligible(m: MissIndex): boolean;
+begin
+  return !picked_valid & miss[m].state = MISS_NEED_READ & !write_back_held(miss[m].line)
+    & fill_free[miss[m].way];
+end;
+
+function wr_eligible(s: Slot): boolean;
+begin
+  return !picked_valid & write_table[s].state = WB_LOADED
+    & !exists t: Slot do
+        t != s & write_table[t].state != WB_FREE
+        & write_table[t].line = write_table[s].line & write_table[t].age < write_table[s].age
+      endexists;
+end;
+
+-- C2 choices
 
 function c2_hit(): boolean;
 begin
   return exists w: Way do stage[2].snap_valid[w] & stage[2].snap_line[w] = stage[2].line endexists;
 end;
 
+function c2_behind(): boolean;
+begin
+  return !stage[2].replay & stage[2].snap_match;
+end;
+
+function c2_failed(): boolean;
+begin
+  return !c2_behind() & stage[2].replay & stage[2].op != OP_WRITE & stage[2].failed;
+end;
+
 function c2_allocates(): boolean;
 begin
-  return stage[2].valid & !c2_matches() & !c2_hit() & set_has_unpinned(set_of(stage[2].line));
+  return stage[2].valid & !c2_behind() & !c2_failed() & !c2_hit()
+    & exists w: Way do !stage[2].snap_pinned[w] endexists;
 end;
 
--- an RD for way w issued now finds its fill cycles free
-function fill_free(w: Way; p: Set; c: 0..MISS_ENTRIES+1): boolean;
-var f: Time;
-var span: 0..4;
+-- any open way; this covers the RTL's choice (an empty open way first, then
+-- the pseudo-LRU tree)
+function victim_ok(w: Way): boolean;
 begin
-  f := fill_distance();
-  span := 0;
-  if c <= MISS_ENTRIES then
-    span := data_span(candidate_op(c));
-  endif;
-  for k: 0..1 do
-    if in_table(f + k) then
-      if data_booked[w][f + k] then
-        return false;
-      endif;
-      if f + k >= FIRST_DATA & f + k < FIRST_DATA + span then
-        return false;
-      endif;
-    endif;
-  endfor;
-  if in_table(f + 1) then
-    if tag_booked[w][p][f + 1] then
-      return false;
-    endif;
-    if c <= MISS_ENTRIES & f + 1 = FIRST_DATA & set_of(candidate_line(c)) = p then
-      return false;
-    endif;
-  endif;
-  return true;
-end;
-
-procedure book(var b: boolean);
-begin
-  if b then
-    error "slot booked twice";
-  endif;
-  b := true;
+  return !stage[2].snap_pinned[w];
 end;
 
 -- emulator side
 
-procedure respond(op: Op; txn: Txn; l: Line; data: Value);
+procedure respond(op: Op; txn: Txn; l: Line; data: Value; failed: boolean);
 begin
   if !busy[txn] then
     error "response to a transaction that is not outstanding";
@@ -367,7 +396,7 @@ begin
   if exists u: Txn do ahead[txn][u] endexists then
     error "requests to one line completed out of arrival order";
   endif;
-  if op = OP_READ & data != expected[txn] then
+  if op = OP_READ & !failed & data != expected[txn] then
     error "read returned a value other than the last written";
   endif;
   busy[txn] := false;
@@ -379,16 +408,22 @@ begin
   endfor;
 end;
 
+-- an entry leaves: its waiter and every entry waiting for a way retry
 procedure release_miss(m: MissIndex);
+var was_owner: boolean;
 begin
-  for n: MissIndex do
-    if active(n) & miss[n].has_pred & miss[n].pred = m then
-      miss[n].has_pred := false;
-      undefine miss[n].pred;
-    endif;
-  endfor;
+  was_owner := active(m) & miss[m].owner;
   undefine miss[m];
   miss[m].state := MISS_FREE;
+  for n: MissIndex do
+    if miss[n].state = MISS_WAIT & miss[n].pred = m then
+      miss[n].state := MISS_READY;
+      undefine miss[n].pred;
+    endif;
+    if was_owner & miss[n].state = MISS_PIN then
+      miss[n].state := MISS_READY;
+    endif;
+  endfor;
 end;
 
 function write_alloc(l: Line): Slot;
@@ -415,43 +450,62 @@ begin
   write_table[s].data := data;
 end;
 
--- C2: compare against the tags and the miss table, keep what is needed
+-- C1: tag read and miss-table search, registered for C2; a prefetch entry
+-- that completes in this cycle is left out
 
-procedure compare(vict: Way);
+procedure lookup(fail: boolean);
 var r: Stage;
 var p: Set;
-var m: MissIndex;
+begin
+  r := stage[1];
+  p := set_of(r.line);
+  r.snap_match := false;
+  for w: Way do
+    r.snap_valid[w] := tag_valid[p][w];
+    r.snap_dirty[w] := tag_valid[p][w] & tag_dirty[p][w];
+    if tag_valid[p][w] then
+      r.snap_line[w] := tag_line[p][w];
+    endif;
+    r.snap_pinned[w] := false;
+  endfor;
+  for m: MissIndex do
+    if active(m) & !prefetch_frees_now(m, fail) then
+      if miss[m].tail & miss[m].line = r.line then
+        r.snap_match := true;
+        r.snap_match_index := m;
+      endif;
+      if miss[m].owner & set_of(miss[m].line) = p then
+        r.snap_pinned[miss[m].way] := true;
+      endif;
+    endif;
+  endfor;
+  stage[1] := r;
+end;
+
+-- C2: the decision, acted on in C3
+
+procedure compare(vict: Way; fail: boolean; released: boolean);
+var r: Stage;
 var w: Way;
-var keep_data: array[Way] of array[1..4] of boolean;
-var keep_tag: array[Way] of boolean;
 begin
   r := stage[2];
-  p := set_of(r.line);
-  m := r.entry;
+  undefine r.way;
+  r.victim_read := false;
+  r.pred_gone := false;
+  r.release_seen := false;
   for v: Way do
-    keep_tag[v] := false;
-    for k: 1..4 do
-      keep_data[v][k] := false;
+    for k: 0..3 do
+      r.keep_data[v][k] := false;
     endfor;
   endfor;
-  r.action := ACT_NONE;
-  undefine r.way;
-  undefine r.slot;
-  r.dirty_victim := false;
 
-  if c2_matches() then
-    -- wait behind the newest entry of the line
-    miss[m].pred := chain_tail(r.line);
-    miss[m].has_pred := true;
-    miss[m].state := MISS_WAIT;
-    miss[m].op := r.op;
-    miss[m].txn := r.txn;
-    miss[m].line := r.line;
-    undefine miss[m].way;
-    write_reserved := write_reserved - 1;
-    if FAULT = 4 & r.op = OP_WRITE then
-      line_busy := false;
-    endif;
+  if c2_behind() then
+    r.action := ACT_BEHIND;
+    r.pred := r.snap_match_index;
+    r.pred_gone := prefetch_frees_now(r.pred, fail);
+  elsif c2_failed() then
+    r.action := ACT_FAILED;
+    r.way := miss[r.entry].way;
   elsif c2_hit() then
     for v: Way do
       if r.snap_valid[v] & r.snap_line[v] = r.line then
@@ -459,226 +513,186 @@ begin
       endif;
     endfor;
     r.way := w;
+    -- nothing completes on a line whose fill is still open
+    if exists m: MissIndex do
+         fill_open(m) & miss[m].line = r.line & !(r.replay & m = r.entry)
+       endexists then
+      error "a lookup hit a line whose fill is open";
+    endif;
     switch r.op
       case OP_READ:
         r.action := ACT_READ;
-        keep_data[w][1] := true;
-        keep_data[w][2] := true;
+        r.keep_data[w][0] := true;
+        r.keep_data[w][1] := true;
       case OP_WRITE:
-        r.action := ACT_WRITE_HIT;
-        keep_data[w][3] := true;
-        keep_data[w][4] := true;
-        keep_tag[w] := true;
+        r.action := ACT_WRITE;
+        r.keep_data[w][2] := true;
+        r.keep_data[w][3] := true;
       case OP_PREFETCH:
-        respond(OP_PREFETCH, r.txn, r.line, 0);
+        r.action := ACT_PREFETCH;
     endswitch;
-    write_reserved := write_reserved - 1;
-    if r.replay & miss[m].state = MISS_REPLAY & !isundefined(miss[m].way) then
-      pinned[p][miss[m].way] := false;
-    endif;
-    release_miss(m);
-  elsif !set_has_unpinned(p) then
-    -- every way pinned: wait for one to be released
-    miss[m].has_pred := false;
-    undefine miss[m].pred;
-    miss[m].state := MISS_WAIT;
-    miss[m].op := r.op;
-    miss[m].txn := r.txn;
-    miss[m].line := r.line;
-    undefine miss[m].way;
-    write_reserved := write_reserved - 1;
-    if FAULT = 4 & r.op = OP_WRITE then
-      line_busy := false;
-    endif;
+  elsif !c2_allocates() then
+    r.action := ACT_PIN;
+    r.release_seen := released;
   else
     w := vict;
-    assert !pinned[p][w] "victim way is pinned";
     r.way := w;
-    r.dirty_victim := r.snap_valid[w] & r.snap_dirty[w];
-    keep_tag[w] := true;
-    if r.dirty_victim then
-      r.slot := write_alloc(r.snap_line[w]);
-    else
-      write_reserved := write_reserved - 1;
+    r.victim_read := r.snap_valid[w] & r.snap_dirty[w];
+    if r.victim_read then
+      r.victim_line := r.snap_line[w];
     endif;
     if r.op = OP_WRITE then
-      r.action := ACT_WRITE_MISS;
-      keep_data[w][3] := true;
-      keep_data[w][4] := true;
-      if r.dirty_victim then
-        keep_data[w][1] := true;
-        keep_data[w][2] := true;
-      endif;
-      release_miss(m);
+      r.action := ACT_WRITE;
+      r.keep_data[w][2] := true;
+      r.keep_data[w][3] := true;
     else
-      -- read or prefetch: pin the way, invalidate the victim at C3
-      r.action := ACT_ALLOC;
-      pinned[p][w] := true;
-      miss[m].op := r.op;
-      miss[m].txn := r.txn;
-      miss[m].line := r.line;
-      miss[m].way := w;
-      miss[m].has_pred := false;
-      undefine miss[m].pred;
-      miss[m].booked := false;
-      undefine miss[m].time;
-      undefine miss[m].data;
-      if r.dirty_victim then
-        miss[m].state := MISS_READOUT;
-        miss[m].slot := r.slot;
-      else
-        miss[m].state := MISS_WAITQUEUE;
-        undefine miss[m].slot;
-      endif;
+      r.action := ACT_OWNER;
+    endif;
+    if r.victim_read & r.op != OP_PREFETCH then
+      r.keep_data[w][0] := true;
+      r.keep_data[w][1] := true;
     endif;
   endif;
-
-  -- release the unused reservations made at admission
-  for v: Way do
-    for k: 1..4 do
-      if k <= data_span(r.op) & !keep_data[v][k] then
-        data_booked[v][k] := false;
-      endif;
-    endfor;
-    if !keep_tag[v] then
-      tag_booked[v][p][1] := false;
-    endif;
-  endfor;
 
   for v: Way do
     undefine r.snap_valid[v];
     undefine r.snap_dirty[v];
     undefine r.snap_line[v];
+    undefine r.snap_pinned[v];
   endfor;
-  if r.action = ACT_NONE then
-    undefine r;
-    r.valid := false;
-  endif;
+  undefine r.snap_match;
+  undefine r.snap_match_index;
   stage[2] := r;
 end;
 
--- load the request register
+-- C3: tag write, write-buffer entry, miss-table and reservation updates
 
-procedure admit(c: 0..MISS_ENTRIES; var r: Stage);
+procedure outcome(fail: boolean);
+var r: Stage;
 var p: Set;
-begin
-  undefine r;
-  r.valid := true;
-  r.action := ACT_NONE;
-  r.dirty_victim := false;
-  if c = MISS_ENTRIES then
-    r.op := link.op;
-    r.txn := link.txn;
-    r.line := link.line;
-    r.replay := false;
-    for m: MissIndex do
-      if miss[m].state = MISS_FREE then
-        r.entry := m;
-      endif;
-    endfor;
-    miss[r.entry].state := MISS_RESERVED;
-    if link.op = OP_WRITE then
-      line_busy := true;
-      line_data := link.data;
-    endif;
-    undefine link;
-    link.valid := false;
-  else
-    r.op := miss[c].op;
-    r.txn := miss[c].txn;
-    r.line := miss[c].line;
-    r.replay := true;
-    r.entry := c;
-    if miss[c].state = MISS_WAIT then
-      undefine miss[c];
-      miss[c].state := MISS_RESERVED;
-    else
-      miss[c].state := MISS_REPLAY;
-    endif;
-  endif;
-  p := set_of(r.line);
-  write_reserved := write_reserved + 1;
-  for w: Way do
-    for k: 0..3 do
-      if k < data_span(r.op) then
-        book(data_booked[w][FIRST_DATA + k]);
-      endif;
-    endfor;
-    book(tag_booked[w][p][FIRST_DATA]);
-  endfor;
-end;
-
--- scheduler issue, the DIMM acts on the command at once
-
-procedure issue(e: 0..MISS_ENTRIES+WRITE_SLOTS-1);
-var s: Slot;
+var taken_slot: Slot;
 var m: MissIndex;
-var f: Time;
-var p: Set;
-var l: Line;
 begin
-  if e < MISS_ENTRIES then
-    m := e;
-    l := miss[m].line;
-    if miss[m].state != MISS_WAITQUEUE then
-      error "RD issued for a fill that is not waiting";
-    endif;
-    if write_back_held(l) then
-      error "RD of a line passed an older write-back of it";
-    endif;
-    f := fill_distance();
-    p := set_of(l);
-    -- a short table never records what lies beyond it
-    for k: 0..1 do
-      if in_table(f + k) then
-        book(data_booked[miss[m].way][f + k]);
-      endif;
-    endfor;
-    if in_table(f + 1) then
-      book(tag_booked[miss[m].way][p][f + 1]);
-    endif;
-    miss[m].state := MISS_ISSUED;
-    miss[m].time := f + 1;
-    miss[m].data := memory[l];
-  else
-    s := e - MISS_ENTRIES;
-    if write_table[s].state != WB_LOADED then
-      error "WR issued for a slot that is not loaded";
-    endif;
-    memory[write_table[s].line] := write_table[s].data;
-    for t: Slot do
-      if write_table[t].state != WB_FREE & write_table[t].age > write_table[s].age then
-        write_table[t].age := write_table[t].age - 1;
-      endif;
-    endfor;
-    undefine write_table[s];
-    write_table[s].state := WB_FREE;
-    write_count := write_count - 1;
-  endif;
-end;
+  r := stage[3];
+  p := set_of(r.line);
+  m := r.entry;
 
--- the scheduler's choice: e < MISS_ENTRIES is the RD of that entry, the
--- next WRITE_SLOTS are the WR of a slot, and the last value is none
-function issue_ok(e: 0..MISS_ENTRIES+WRITE_SLOTS; c: 0..MISS_ENTRIES+1): boolean;
-var s: Slot;
-begin
-  -- an eligible RD is never left waiting, a WR may wait for its batch
-  if e = MISS_ENTRIES + WRITE_SLOTS then
-    return !exists m: MissIndex do
-        miss[m].state = MISS_WAITQUEUE & !write_back_held(miss[m].line)
-        & fill_free(miss[m].way, set_of(miss[m].line), c)
-      endexists;
+  -- release what the decision does not need
+  for v: Way do
+    for k: 0..3 do
+      if !r.keep_data[v][k] then
+        if (r.op = OP_READ & k <= 1) | r.op = OP_WRITE then
+          data_booked[v][k] := false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  if r.op = OP_WRITE & r.action != ACT_WRITE then
+    write_booked[2] := false;
+    write_booked[3] := false;
   endif;
-  if e < MISS_ENTRIES then
-    return miss[e].state = MISS_WAITQUEUE & !write_back_held(miss[e].line)
-      & fill_free(miss[e].way, set_of(miss[e].line), c);
+
+  -- tag write
+  switch r.action
+    case ACT_WRITE:
+      tag_valid[p][r.way] := true;
+      tag_dirty[p][r.way] := true;
+      tag_line[p][r.way] := r.line;
+    case ACT_OWNER:
+      if FAULT != 3 then
+        tag_valid[p][r.way] := true;
+        tag_dirty[p][r.way] := false;
+        tag_line[p][r.way] := r.line;
+      endif;
+    case ACT_FAILED:
+      tag_valid[p][r.way] := false;
+      tag_dirty[p][r.way] := false;
+      undefine tag_line[p][r.way];
+      undefine way_data[p][r.way];
+  endswitch;
+
+  -- write-buffer entry for a dirty victim, or the reservation given back
+  if r.victim_read then
+    taken_slot := write_alloc(r.victim_line);
+    stage[3].slot := taken_slot;
+  else
+    write_reserved := write_reserved - 1;
   endif;
-  s := e - MISS_ENTRIES;
-  return write_table[s].state = WB_LOADED
-    & !exists t: Slot do
-        t != s & write_table[t].state != WB_FREE
-        & write_table[t].line = write_table[s].line & write_table[t].age < write_table[s].age
-      endexists;
+
+  -- miss table
+  switch r.action
+    case ACT_BEHIND:
+      if !active(r.pred) & !r.pred_gone then
+        error "entry waits behind an entry that has left";
+      endif;
+      miss[m].op := r.op;
+      miss[m].txn := r.txn;
+      miss[m].line := r.line;
+      miss[m].owner := false;
+      undefine miss[m].way;
+      miss[m].failed := false;
+      miss[m].tail := true;
+      if r.pred_gone | prefetch_frees_now(r.pred, fail) then
+        miss[m].state := MISS_READY;
+        undefine miss[m].pred;
+      else
+        miss[m].state := MISS_WAIT;
+        miss[m].pred := r.pred;
+        miss[r.pred].tail := false;
+      endif;
+      if FAULT = 4 & r.op = OP_WRITE then
+        line_busy := false;
+      endif;
+    case ACT_PIN:
+      miss[m].op := r.op;
+      miss[m].txn := r.txn;
+      miss[m].line := r.line;
+      miss[m].owner := false;
+      undefine miss[m].way;
+      undefine miss[m].pred;
+      miss[m].failed := false;
+      if !r.replay then
+        miss[m].tail := true;
+      endif;
+      if r.release_seen | exists n: MissIndex do prefetch_frees_now(n, fail) endexists then
+        miss[m].state := MISS_READY;
+      else
+        miss[m].state := MISS_PIN;
+      endif;
+      if FAULT = 4 & r.op = OP_WRITE then
+        line_busy := false;
+      endif;
+    case ACT_OWNER:
+      miss[m].op := r.op;
+      miss[m].txn := r.txn;
+      miss[m].line := r.line;
+      miss[m].owner := true;
+      miss[m].way := r.way;
+      undefine miss[m].pred;
+      miss[m].failed := false;
+      if !r.replay then
+        miss[m].tail := true;
+      endif;
+      undefine miss[m].slot;
+      if r.op = OP_PREFETCH & r.victim_read then
+        miss[m].state := MISS_VICTIM;
+        miss[m].slot := taken_slot;
+      else
+        miss[m].state := MISS_NEED_READ;
+        if !r.victim_read & FAULT != 3 then
+          undefine way_data[p][r.way];
+        endif;
+      endif;
+    case ACT_PREFETCH:
+      respond(OP_PREFETCH, r.txn, r.line, 0, false);
+      release_miss(m);
+    case ACT_FAILED:
+      respond(r.op, r.txn, r.line, 0, true);
+      release_miss(m);
+    else
+      -- read and write hits, write misses
+      release_miss(m);
+  endswitch;
 end;
 
 startstate
@@ -693,7 +707,17 @@ begin
   undefine way_data;
   undefine miss;
   undefine write_table;
+  undefine c0_source;
+  undefine c0_entry;
+  undefine evict_entry;
+  undefine second_set;
+  undefine second_way;
+  undefine second_slot;
+  undefine picked_entry;
   link.valid := false;
+  c0_valid := false;
+  replay_valid := false;
+  undefine replay_index;
   for t: Txn do
     busy[t] := false;
     for u: Txn do
@@ -704,7 +728,7 @@ begin
     golden[l] := 0;
     memory[l] := 0;
   endfor;
-  for j: 0..6 do
+  for j: 1..6 do
     stage[j].valid := false;
   endfor;
   line_busy := false;
@@ -712,15 +736,12 @@ begin
     for w: Way do
       tag_valid[s][w] := false;
       tag_dirty[s][w] := false;
-      pinned[s][w] := false;
     endfor;
   endfor;
-  for w: Way do
-    for k: Offset do
+  for k: Offset do
+    write_booked[k] := false;
+    for w: Way do
       data_booked[w][k] := false;
-      for s: Set do
-        tag_booked[w][s][k] := false;
-      endfor;
     endfor;
   endfor;
   for m: MissIndex do
@@ -729,6 +750,12 @@ begin
   for s: Slot do
     write_table[s].state := WB_FREE;
   endfor;
+  for w: Way do
+    fill_free[w] := false;
+  endfor;
+  evict_state := EVICT_IDLE;
+  second_read := false;
+  picked_valid := false;
   write_count := 0;
   write_reserved := 0;
 end;
@@ -762,6 +789,7 @@ ruleset op: Op; l: Line; v: Value do
       golden[l] := v;
     endif;
     link.valid := true;
+    link.loaded := false;
     link.op := op;
     link.txn := t;
     link.line := l;
@@ -772,203 +800,439 @@ ruleset op: Op; l: Line; v: Value do
 endruleset;
 
 -- one core cycle
--- iss: scheduler issue choice, vict: victim way at C2
+-- rd: RD picked (MISS_ENTRIES for none), wr: WR issued (WRITE_SLOTS for none),
+-- vict: victim way at C2, fail: the fill completing now fails
 
-ruleset iss: 0..MISS_ENTRIES+WRITE_SLOTS; vict: Way do
-  rule "cycle"
-    (c2_allocates() -> !pinned[set_of(stage[2].line)][vict])
-    & (!c2_allocates() -> vict = 0)
-    & issue_ok(iss, admission_choice())
-  ==>
+function step_ok(rd: 0..MISS_ENTRIES; wr: 0..WRITE_SLOTS; fail: boolean): boolean;
+begin
+  return (fail -> (FILL_ERRORS = 1 & exists m: MissIndex do fill_done_now(m) endexists))
+    & (rd < MISS_ENTRIES -> rd_eligible(rd))
+    & (rd = MISS_ENTRIES -> !exists m: MissIndex do rd_eligible(m) endexists)
+    & (wr < WRITE_SLOTS -> wr_eligible(wr));
+end;
+
+procedure step(rd: 0..MISS_ENTRIES; wr: 0..WRITE_SLOTS; vict: Way; fail: boolean);
   var data_use: array[Way] of 0..8;
-  var tag_use: array[Way] of array[Set] of 0..8;
+  var write_use: 0..8;
+  var tag_use: array[Parity] of array[Way] of 0..8;
   var p: Set;
   var w: Way;
   var r: Stage;
-  var incoming: Stage;
-  var adm: 0..MISS_ENTRIES+1;
+  var admit: boolean;
+  var holding: boolean;
+  var released: boolean;
+  var ready_first: 0..MISS_ENTRIES;
+  var ready_second: 0..MISS_ENTRIES;
+  var taken: boolean;
+  var room: array[Way] of boolean;
+  var blocks: array[Way] of boolean;
+  var found: boolean;
+  var f: Time;
   begin
-    adm := admission_choice();
+    -- decisions from the registered state of this cycle
+    admit := admit_now();
+    holding := hold();
+    -- an owner that leaves in this cycle's C3, or a good prefetch fill
+    released := (stage[3].valid & stage[3].replay & miss[stage[3].entry].owner
+                 & (stage[3].action = ACT_READ | stage[3].action = ACT_WRITE
+                    | stage[3].action = ACT_PREFETCH | stage[3].action = ACT_FAILED))
+                | exists m: MissIndex do prefetch_frees_now(m, fail) endexists;
+    -- ready entries as the replay pick sees them
+    ready_first := MISS_ENTRIES;
+    ready_second := MISS_ENTRIES;
+    for m: MissIndex do
+      if miss[m].state = MISS_READY then
+        if ready_first = MISS_ENTRIES then
+          ready_first := m;
+        elsif ready_second = MISS_ENTRIES then
+          ready_second := m;
+        endif;
+      endif;
+    endfor;
+    for v: Way do
+      room[v] := fill_room(v);
+      blocks[v] := evict_blocks(v);
+    endfor;
+
     -- macro accesses of this cycle
+    write_use := 0;
     for v: Way do
       data_use[v] := 0;
-      for s: Set do
-        tag_use[v][s] := 0;
+    endfor;
+    for q: Parity do
+      for v: Way do
+        tag_use[q][v] := 0;
       endfor;
     endfor;
     if stage[1].valid then
       for v: Way do
-        tag_use[v][set_of(stage[1].line)] := tag_use[v][set_of(stage[1].line)] + 1;
+        tag_use[parity_of(stage[1].line)][v] := tag_use[parity_of(stage[1].line)][v] + 1;
       endfor;
+    endif;
+    if stage[3].valid then
+      r := stage[3];
+      if r.action = ACT_WRITE | r.action = ACT_FAILED | (r.action = ACT_OWNER & FAULT != 3) then
+        tag_use[parity_of(r.line)][r.way] := tag_use[parity_of(r.line)][r.way] + 1;
+      endif;
     endif;
     for j: 3..6 do
       if stage[j].valid then
         r := stage[j];
-        p := set_of(r.line);
-        if j = 3 & (r.action = ACT_ALLOC | r.action = ACT_WRITE_HIT | r.action = ACT_WRITE_MISS) then
-          tag_use[r.way][p] := tag_use[r.way][p] + 1;
-        endif;
-        if (j <= 4 & (r.action = ACT_READ | (r.action = ACT_WRITE_MISS & r.dirty_victim)))
-           | (j >= 5 & (r.action = ACT_WRITE_HIT | r.action = ACT_WRITE_MISS)) then
+        if j <= 4 & (r.action = ACT_READ | (r.victim_read & r.op != OP_PREFETCH)) then
           data_use[r.way] := data_use[r.way] + 1;
+        endif;
+        if j >= 5 & r.action = ACT_WRITE then
+          data_use[r.way] := data_use[r.way] + 1;
+          write_use := write_use + 1;
         endif;
       endif;
     endfor;
     for m: MissIndex do
-      if (miss[m].state = MISS_ISSUED | (miss[m].state = MISS_READOUT & miss[m].booked)) & miss[m].time <= 1 then
+      if miss[m].state = MISS_ISSUED & miss[m].time <= 1 then
         data_use[miss[m].way] := data_use[miss[m].way] + 1;
-        if miss[m].state = MISS_ISSUED & miss[m].time = 0 then
-          p := set_of(miss[m].line);
-          tag_use[miss[m].way][p] := tag_use[miss[m].way][p] + 1;
-        endif;
+        write_use := write_use + 1;
       endif;
     endfor;
+    if evict_state = EVICT_COUNT & miss[evict_entry].time = 1 then
+      data_use[miss[evict_entry].way] := data_use[miss[evict_entry].way] + 1;
+    endif;
+    if second_read then
+      data_use[second_way] := data_use[second_way] + 1;
+    endif;
+    if write_use > 1 then
+      error "two data writes through the write register in a cycle";
+    endif;
     for v: Way do
       if data_use[v] > 1 then
         error "two accesses to one data macro in a cycle";
       endif;
-      for s: Set do
-        if tag_use[v][s] > 1 then
+    endfor;
+    for q: Parity do
+      for v: Way do
+        if tag_use[q][v] > 1 then
           error "two accesses to one tag macro in a cycle";
         endif;
       endfor;
     endfor;
 
-    -- C1 tag read, registered for C2
-    if stage[1].valid then
-      p := set_of(stage[1].line);
-      for v: Way do
-        stage[1].snap_valid[v] := tag_valid[p][v];
-        stage[1].snap_dirty[v] := tag_dirty[p][v];
-        if tag_valid[p][v] then
-          stage[1].snap_line[v] := tag_line[p][v];
-        endif;
-      endfor;
-    endif;
-
-    -- C3 to C6
-    for j: 3..6 do
+    -- data macros: C4 reads, C6 writes, victim reads
+    for j: 4..6 do
       if stage[j].valid then
         r := stage[j];
         p := set_of(r.line);
-        w := r.way;
-        if j = 3 then
-          switch r.action
-            case ACT_ALLOC:
-              if FAULT != 3 then
-                tag_valid[p][w] := false;
-                tag_dirty[p][w] := false;
-                undefine tag_line[p][w];
-                if !r.dirty_victim then
-                  undefine way_data[p][w];
-                endif;
-              endif;
-            case ACT_WRITE_HIT:
-              tag_dirty[p][w] := true;
-            case ACT_WRITE_MISS:
-              tag_valid[p][w] := true;
-              tag_dirty[p][w] := true;
-              tag_line[p][w] := r.line;
-          endswitch;
-        endif;
         if j = 4 & r.action = ACT_READ then
-          stage[j].data := way_data[p][w];
+          stage[j].data := way_data[p][r.way];
         endif;
-        if j = 4 & r.action = ACT_WRITE_MISS & r.dirty_victim then
-          write_loaded(r.slot, way_data[p][w]);
+        if j = 4 & r.victim_read & r.op != OP_PREFETCH then
+          write_loaded(r.slot, way_data[p][r.way]);
         endif;
-        if j = 6 & (r.action = ACT_WRITE_HIT | r.action = ACT_WRITE_MISS) then
-          assert line_busy | FAULT = 4 "write without line data";
-          way_data[p][w] := line_data;
+        if j = 6 & r.action = ACT_WRITE then
+          if !line_busy & FAULT != 4 then
+            error "write without line data";
+          endif;
+          way_data[p][r.way] := line_data;
           line_busy := false;
-          respond(OP_WRITE, r.txn, r.line, 0);
+          -- with FAULT 4 the register keeps stale data
+          if FAULT != 4 then
+            undefine line_data;
+          endif;
+          respond(OP_WRITE, r.txn, r.line, 0, false);
         endif;
         if j = 6 & r.action = ACT_READ then
-          respond(OP_READ, r.txn, r.line, r.data);
+          respond(OP_READ, r.txn, r.line, r.data, false);
         endif;
       endif;
     endfor;
-    -- with FAULT 4 the register keeps stale data
-    if !line_busy & FAULT != 4 then
-      undefine line_data;
+    if second_read then
+      write_loaded(second_slot, way_data[second_set][second_way]);
+      if FAULT != 3 then
+        undefine way_data[second_set][second_way];
+      endif;
+      second_read := false;
+      undefine second_set;
+      undefine second_way;
+      undefine second_slot;
     endif;
 
-    -- fills and victim read-outs
+    -- C1 lookup, C3 outcome, C2 decision
+    if stage[1].valid then
+      lookup(fail);
+    endif;
+    if stage[3].valid then
+      outcome(fail);
+      undefine stage[3].keep_data;
+      undefine stage[3].pred;
+      undefine stage[3].pred_gone;
+      undefine stage[3].release_seen;
+      undefine stage[3].victim_line;
+      undefine stage[3].entry;
+      undefine stage[3].replay;
+      undefine stage[3].failed;
+    endif;
+    if stage[2].valid then
+      compare(vict, fail, released);
+    endif;
+
+    -- fill: second word written now
     for m: MissIndex do
-      if miss[m].state = MISS_ISSUED & miss[m].time = 0 then
+      if fill_done_now(m) then
         p := set_of(miss[m].line);
         w := miss[m].way;
-        if !pinned[p][w] then
-          error "fill into a way that is not pinned for it";
+        if FAULT != 3 & !(tag_valid[p][w] & tag_line[p][w] = miss[m].line) then
+          error "fill into a way that does not hold its line";
         endif;
-        tag_valid[p][w] := true;
-        tag_dirty[p][w] := false;
-        tag_line[p][w] := miss[m].line;
-        way_data[p][w] := miss[m].data;
-        miss[m].state := MISS_READY;
-        undefine miss[m].time;
-        undefine miss[m].data;
-        undefine miss[m].slot;
-      elsif miss[m].state = MISS_READOUT & miss[m].booked & miss[m].time = 0 then
-        p := set_of(miss[m].line);
-        write_loaded(miss[m].slot, way_data[p][miss[m].way]);
-        if FAULT != 3 then
-          undefine way_data[p][miss[m].way];
+        if fail then
+          way_data[p][w] := (miss[m].data + 1) % VALUES;
+        else
+          way_data[p][w] := miss[m].data;
         endif;
-        miss[m].state := MISS_WAITQUEUE;
-        miss[m].booked := false;
-        undefine miss[m].time;
-        undefine miss[m].slot;
+        if miss[m].op = OP_PREFETCH & !fail then
+          respond(OP_PREFETCH, miss[m].txn, miss[m].line, 0, false);
+          release_miss(m);
+        else
+          miss[m].state := MISS_READY;
+          miss[m].failed := fail;
+          undefine miss[m].time;
+          undefine miss[m].data;
+        endif;
       endif;
     endfor;
 
-    -- C2 decision, then admission, issue and read-out booking
-    if stage[2].valid then
-      compare(vict);
+    -- prefetch victim read-out, first word
+    if evict_state = EVICT_COUNT then
+      if miss[evict_entry].time = 1 then
+        second_read := true;
+        second_set := set_of(miss[evict_entry].line);
+        second_way := miss[evict_entry].way;
+        second_slot := miss[evict_entry].slot;
+        miss[evict_entry].state := MISS_NEED_READ;
+        undefine miss[evict_entry].time;
+        undefine miss[evict_entry].slot;
+        undefine evict_entry;
+        evict_state := EVICT_IDLE;
+      endif;
     endif;
-    undefine incoming;
-    incoming.valid := false;
-    if adm <= MISS_ENTRIES then
-      admit(adm, incoming);
-    endif;
-    if iss < MISS_ENTRIES + WRITE_SLOTS then
-      issue(iss);
-    endif;
-    for m: MissIndex do
-      if miss[m].state = MISS_READOUT & !miss[m].booked then
-        for k: 1..DEPTH-2 do
-          if !miss[m].booked & !data_booked[miss[m].way][k] & !data_booked[miss[m].way][k+1] then
-            data_booked[miss[m].way][k] := true;
-            data_booked[miss[m].way][k+1] := true;
-            miss[m].booked := true;
-            miss[m].time := k + 1;
+
+    -- admission into C1, with its bookings
+    undefine r;
+    r.valid := false;
+    if admit then
+      r.valid := true;
+      r.op := c0_op();
+      r.line := c0_line();
+      r.action := ACT_NONE;
+      r.victim_read := false;
+      if c0_source = SOURCE_NEW then
+        r.txn := link.txn;
+        r.replay := false;
+        r.failed := false;
+        for m: MissIndex do
+          if miss[m].state = MISS_FREE then
+            r.entry := m;
           endif;
         endfor;
+        miss[r.entry].state := MISS_RESERVED;
+      else
+        r.txn := miss[c0_entry].txn;
+        r.replay := true;
+        r.failed := miss[c0_entry].failed;
+        r.entry := c0_entry;
       endif;
+      write_reserved := write_reserved + 1;
+      for v: Way do
+        if r.op = OP_READ then
+          data_booked[v][3] := true;
+          data_booked[v][4] := true;
+        endif;
+        if r.op = OP_WRITE then
+          for k: 3..6 do
+            data_booked[v][k] := true;
+          endfor;
+        endif;
+      endfor;
+      if r.op = OP_WRITE then
+        write_booked[5] := true;
+        write_booked[6] := true;
+      endif;
+    endif;
+
+    -- RD on phy_ca_*, picked in the cycle before
+    f := fill_distance();
+    if picked_valid then
+      if write_back_held(miss[picked_entry].line) then
+        error "RD of a line passed an older write-back of it";
+      endif;
+      w := miss[picked_entry].way;
+      for k: 0..1 do
+        if in_table(f + k) then
+          data_booked[w][f + k] := true;
+          write_booked[f + k] := true;
+        endif;
+      endfor;
+      miss[picked_entry].state := MISS_ISSUED;
+      miss[picked_entry].time := f + 1;
+      miss[picked_entry].data := memory[miss[picked_entry].line];
+      picked_valid := false;
+      undefine picked_entry;
+    endif;
+
+    -- WR on phy_ca_*
+    if wr < WRITE_SLOTS then
+      memory[write_table[wr].line] := write_table[wr].data;
+      for t: Slot do
+        if write_table[t].state != WB_FREE & write_table[t].age > write_table[wr].age then
+          write_table[t].age := write_table[t].age - 1;
+        endif;
+      endfor;
+      undefine write_table[wr];
+      write_table[wr].state := WB_FREE;
+      write_count := write_count - 1;
+    endif;
+
+    -- RD pick, on phy_ca_* in the next cycle
+    if rd < MISS_ENTRIES then
+      miss[rd].state := MISS_PICKED;
+      picked_valid := true;
+      picked_entry := rd;
+    endif;
+
+    -- read-out placement: the next free pair of the way, booked after this
+    -- cycle's admission and RD
+    if evict_state = EVICT_SEARCH then
+      w := miss[evict_entry].way;
+      found := false;
+      for k: READOUT_FIRST..DEPTH-2 do
+        if !found & !data_booked[w][k] & !data_booked[w][k+1] then
+          data_booked[w][k] := true;
+          data_booked[w][k+1] := true;
+          miss[evict_entry].time := k + 1;
+          found := true;
+        endif;
+      endfor;
+      if found then
+        evict_state := EVICT_COUNT;
+      endif;
+    elsif evict_state = EVICT_IDLE then
+      found := false;
+      for m: MissIndex do
+        if !found & miss[m].state = MISS_VICTIM then
+          miss[m].state := MISS_EVICT;
+          evict_entry := m;
+          evict_state := EVICT_SEARCH;
+          found := true;
+        endif;
+      endfor;
+    endif;
+
+    -- registered fill_free for the next cycle, kept at false while no entry
+    -- waits for its RD
+    for v: Way do
+      fill_free[v] := room[v] & !holding & !blocks[v]
+        & exists m: MissIndex do miss[m].state = MISS_NEED_READ endexists;
     endfor;
 
+    -- request register: replays first, then the link
+    taken := false;
+    if !c0_valid | admit | (c0_source = SOURCE_NEW & replay_valid) then
+      if admit & c0_source = SOURCE_NEW then
+        undefine link;
+        link.valid := false;
+      endif;
+      if replay_valid then
+        if miss[replay_index].state != MISS_READY then
+          error "replay of an entry that is not ready";
+        endif;
+        c0_valid := true;
+        c0_source := SOURCE_REPLAY;
+        c0_entry := replay_index;
+        miss[replay_index].state := MISS_REPLAY;
+        taken := true;
+      elsif admit & c0_source = SOURCE_NEW then
+        c0_valid := false;
+      elsif link.valid & (link.op != OP_WRITE | link.loaded | !line_busy) then
+        c0_valid := true;
+        c0_source := SOURCE_NEW;
+        undefine c0_entry;
+        if link.op = OP_WRITE & !link.loaded then
+          line_busy := true;
+          line_data := link.data;
+          link.loaded := true;
+        endif;
+      else
+        c0_valid := false;
+      endif;
+      if !c0_valid then
+        undefine c0_source;
+        undefine c0_entry;
+      endif;
+    endif;
+
+    -- registered replay pick, the taken entry left out
+    if taken & ready_first = replay_index then
+      ready_first := ready_second;
+    endif;
+    if ready_first = MISS_ENTRIES then
+      replay_valid := false;
+      undefine replay_index;
+    else
+      replay_valid := true;
+      replay_index := ready_first;
+    endif;
+
     -- advance one cycle
-    for j: 0..5 do
+    for j: 0..4 do
       stage[6-j] := stage[5-j];
     endfor;
-    stage[0] := incoming;
-    for v: Way do
-      for k: 0..DEPTH-2 do
+    stage[1] := r;
+    for j: 3..6 do
+      if stage[j].valid & stage[j].action = ACT_NONE then
+        error "stage without a decision";
+      endif;
+    endfor;
+    for j: 4..6 do
+      if stage[j].valid & !(stage[j].action = ACT_READ | stage[j].action = ACT_WRITE
+                            | (stage[j].victim_read & stage[j].op = OP_READ & j = 4)) then
+        undefine stage[j];
+        stage[j].valid := false;
+      endif;
+    endfor;
+    for k: 0..DEPTH-2 do
+      write_booked[k] := write_booked[k+1];
+      for v: Way do
         data_booked[v][k] := data_booked[v][k+1];
-        for s: Set do
-          tag_booked[v][s][k] := tag_booked[v][s][k+1];
-        endfor;
-      endfor;
-      data_booked[v][DEPTH-1] := false;
-      for s: Set do
-        tag_booked[v][s][DEPTH-1] := false;
       endfor;
     endfor;
+    write_booked[DEPTH-1] := false;
+    for v: Way do
+      data_booked[v][DEPTH-1] := false;
+    endfor;
     for m: MissIndex do
-      if (miss[m].state = MISS_ISSUED | (miss[m].state = MISS_READOUT & miss[m].booked)) then
+      if miss[m].state = MISS_ISSUED | (miss[m].state = MISS_EVICT & !isundefined(miss[m].time)) then
         miss[m].time := miss[m].time - 1;
       endif;
     endfor;
+  end;
+
+ruleset rd: 0..MISS_ENTRIES; wr: 0..WRITE_SLOTS; fail: boolean do
+  rule "cycle"
+    !c2_allocates() & step_ok(rd, wr, fail)
+  ==>
+  var vict: Way;
+  begin
+    -- no allocation in C2, so the victim is not used
+    for v: Way do
+      vict := v;
+    endfor;
+    step(rd, wr, vict, fail);
+  end;
+endruleset;
+
+ruleset rd: 0..MISS_ENTRIES; wr: 0..WRITE_SLOTS; vict: Way; fail: boolean do
+  rule "cycle with allocation"
+    c2_allocates() & victim_ok(vict) & step_ok(rd, wr, fail)
+  ==>
+  begin
+    step(rd, wr, vict, fail);
   end;
 endruleset;
 
@@ -979,39 +1243,45 @@ invariant "one way per line"
     (v != w & tag_valid[s][v] & tag_valid[s][w]) -> tag_line[s][v] != tag_line[s][w]
   endforall endforall endforall;
 
-invariant "no valid copy while a fill is pending"
-  forall m: MissIndex do
-    (miss[m].state = MISS_READOUT | miss[m].state = MISS_WAITQUEUE | miss[m].state = MISS_ISSUED)
-    -> !line_present(miss[m].line)
-  endforall;
-
-invariant "one fill per line"
+invariant "one owner per line"
   forall m: MissIndex do forall n: MissIndex do
-    (m != n & active(m) & active(n) & miss[m].state != MISS_WAIT & miss[n].state != MISS_WAIT)
-    -> miss[m].line != miss[n].line
+    (m != n & active(m) & active(n) & miss[m].owner & miss[n].owner) -> miss[m].line != miss[n].line
   endforall endforall;
 
-invariant "pinned way has a fill"
-  forall s: Set do forall w: Way do
-    pinned[s][w] ->
-      exists m: MissIndex do
-        active(m) & miss[m].state != MISS_WAIT & miss[m].way = w & set_of(miss[m].line) = s
-      endexists
+invariant "one owner per way"
+  forall m: MissIndex do forall n: MissIndex do
+    (m != n & active(m) & active(n) & miss[m].owner & miss[n].owner
+     & set_of(miss[m].line) = set_of(miss[n].line)) -> miss[m].way != miss[n].way
   endforall endforall;
+
+invariant "one tail per line"
+  forall m: MissIndex do forall n: MissIndex do
+    (m != n & active(m) & active(n) & miss[m].tail & miss[n].tail) -> miss[m].line != miss[n].line
+  endforall endforall;
+
+-- the allocation's tag write installs the line until its owner leaves
+invariant "an owner's way holds its line"
+  FAULT = 3
+  | forall m: MissIndex do
+      (active(m) & miss[m].owner)
+      -> (tag_valid[set_of(miss[m].line)][miss[m].way]
+          & tag_line[set_of(miss[m].line)][miss[m].way] = miss[m].line)
+    endforall;
 
 -- data
 
 invariant "clean line equals the dimm"
   forall s: Set do forall w: Way do
-    (tag_valid[s][w] & !tag_dirty[s][w] & !write_back_held(tag_line[s][w]))
+    (tag_valid[s][w] & !tag_dirty[s][w] & !write_back_held(tag_line[s][w]) & !owned(s, w))
     -> way_data[s][w] = memory[tag_line[s][w]]
   endforall endforall;
 
 function drained(): boolean;
 begin
-  return !link.valid & !line_busy & write_count = 0 & write_reserved = 0
+  return !link.valid & !c0_valid & !replay_valid & !line_busy & write_count = 0 & write_reserved = 0
+    & !picked_valid & evict_state = EVICT_IDLE & !second_read
     & (forall t: Txn do !busy[t] endforall)
-    & (forall j: 0..6 do !stage[j].valid endforall)
+    & (forall j: 1..6 do !stage[j].valid endforall)
     & (forall m: MissIndex do miss[m].state = MISS_FREE endforall);
 end;
 

@@ -6,17 +6,20 @@ MODEL_RUMUR := rumur --threads 1
 MODEL_CC := gcc -O2 -mcx16
 
 # The drain property does not finish in five minutes at the default size, so
-# it runs at one write slot, and at three outstanding requests with one line
-# per set.
+# it runs at one write slot, at three outstanding requests with one line per
+# set, and at one way per set with failing fills (the only size that reaches
+# a set whose ways are all pinned).
 MODEL_DRAIN := s/^  CHECK_DRAIN: 0;/  CHECK_DRAIN: 1;/; s/^  WRITE_SLOTS: 2;/  WRITE_SLOTS: 1;/
 MODEL_THREE := s/^  CHECK_DRAIN: 0;/  CHECK_DRAIN: 1;/; s/^  TRANSACTIONS: 2;/  TRANSACTIONS: 3;/; s/^  LINES: 3;/  LINES: 2;/; s/^  MISS_ENTRIES: 2;/  MISS_ENTRIES: 3;/
+MODEL_PIN := s/^  CHECK_DRAIN: 0;/  CHECK_DRAIN: 1;/; s/^  WAYS: 2;/  WAYS: 1;/; s/^  FILL_ERRORS: 0;/  FILL_ERRORS: 1;/
 
 # each fault variant must end with a counterexample reporting this error
-MODEL_FAULT_1 := two accesses to one
+MODEL_FAULT_1 := two accesses to one data macro in a cycle
 MODEL_FAULT_2 := two accesses to one tag macro in a cycle
-MODEL_FAULT_3 := dimm and cache hold the last written value once drained
+MODEL_FAULT_3 := read returned a value other than the last written
 MODEL_FAULT_4 := dimm and cache hold the last written value once drained
-MODEL_FAULT_5 := no valid copy while a fill is pending
+MODEL_FAULT_5 := entry waits behind an entry that has left
+MODEL_FAULT_6 := two data writes through the write register in a cycle
 
 # name, source, sed script, deadlock detection
 define model_check
@@ -51,9 +54,9 @@ define model_fault
 	fi
 endef
 
-.PHONY: model model-messages model-pipeline model-pipeline-drain model-pipeline-three model-faults
+.PHONY: model model-messages model-pipeline model-pipeline-drain model-pipeline-three model-pipeline-pin model-faults
 
-model: model-messages model-pipeline model-pipeline-drain model-pipeline-three model-faults
+model: model-messages model-pipeline model-pipeline-drain model-pipeline-three model-pipeline-pin model-faults
 
 model-messages:
 	$(call model_check,messages,messages,s/^//,stuck)
@@ -67,9 +70,13 @@ model-pipeline-drain:
 model-pipeline-three:
 	$(call model_check,pipeline_three,pipeline,$(MODEL_THREE),stuck)
 
+model-pipeline-pin:
+	$(call model_check,pipeline_pin,pipeline,$(MODEL_PIN),stuck)
+
 model-faults:
 	$(call model_fault,pipeline_fault1,s/^  FAULT: 0;/  FAULT: 1;/,$(MODEL_FAULT_1))
 	$(call model_fault,pipeline_fault2,s/^  FAULT: 0;/  FAULT: 2;/,$(MODEL_FAULT_2))
 	$(call model_fault,pipeline_fault3,s/^  FAULT: 0;/  FAULT: 3;/,$(MODEL_FAULT_3))
 	$(call model_fault,pipeline_fault4,s/^  FAULT: 0;/  FAULT: 4;/; $(MODEL_THREE),$(MODEL_FAULT_4))
 	$(call model_fault,pipeline_fault5,s/^  FAULT: 0;/  FAULT: 5;/,$(MODEL_FAULT_5))
+	$(call model_fault,pipeline_fault6,s/^  FAULT: 0;/  FAULT: 6;/,$(MODEL_FAULT_6))
