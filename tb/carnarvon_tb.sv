@@ -1,0 +1,1439 @@
+`timescale 1ns / 1ps
+
+module carnarvon_tb;
+
+  import carnarvon_model_pkg::*;
+  import carnarvon_bench_pkg::*;
+
+  logic         ck_core;
+  logic [7:0]   rck;
+  logic         ck_emu;
+  logic         ck_ring;
+  logic         rst_core_n;
+  logic         rst_emu_n;
+  logic         rst_ring_n;
+  logic [255:0] phy_rd_data;
+  logic [31:0]  phy_rd_dbi_n;
+  logic [7:0]   phy_rd_valid;
+  logic [255:0] phy_wr_data;
+  logic [31:0]  phy_wr_dbi_n;
+  logic [15:0]  phy_wr_en;
+  logic         phy_ca_act_n;
+  logic         phy_ca_cs_n;
+  logic [16:0]  phy_ca_addr;
+  logic [1:0]   phy_ca_bg;
+  logic [1:0]   phy_ca_ba;
+  logic         phy_ca_cke;
+  logic         phy_ca_odt;
+  logic         phy_init_done;
+  logic         emu_req_valid;
+  logic         emu_req_ready;
+  logic [127:0] emu_req_data;
+  logic         emu_req_last;
+  logic         emu_rsp_valid;
+  logic         emu_rsp_ready;
+  logic [127:0] emu_rsp_data;
+  logic         emu_rsp_last;
+  logic [7:0]   ring_din;
+  logic [7:0]   ring_dout;
+  logic         ring_shift;
+  logic         ring_capture;
+  logic         ring_update;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
+
+  carnarvon dut (
+    .ck_core(ck_core),
+    .rck0(rck[0]),
+    .rck1(rck[1]),
+    .rck2(rck[2]),
+    .rck3(rck[3]),
+    .rck4(rck[4]),
+    .rck5(rck[5]),
+    .rck6(rck[6]),
+    .rck7(rck[7]),
+    .ck_emu(ck_emu),
+    .ck_ring(ck_ring),
+    .phy_rd_data(phy_rd_data),
+    .phy_rd_dbi_n(phy_rd_dbi_n),
+    .phy_rd_valid(phy_rd_valid),
+    .phy_wr_data(phy_wr_data),
+    .phy_wr_dbi_n(phy_wr_dbi_n),
+    .phy_wr_en(phy_wr_en),
+    .phy_ca_act_n(phy_ca_act_n),
+    .phy_ca_cs_n(phy_ca_cs_n),
+    .phy_ca_addr(phy_ca_addr),
+    .phy_ca_bg(phy_ca_bg),
+    .phy_ca_ba(phy_ca_ba),
+    .phy_ca_cke(phy_ca_cke),
+    .phy_ca_odt(phy_ca_odt),
+    .phy_init_done(phy_init_done),
+    .emu_req_valid(emu_req_valid),
+    .emu_req_ready(emu_req_ready),
+    .emu_req_data(emu_req_data),
+    .emu_req_last(emu_req_last),
+    .emu_rsp_valid(emu_rsp_valid),
+    .emu_rsp_ready(emu_rsp_ready),
+    .emu_rsp_data(emu_rsp_data),
+    .emu_rsp_last(emu_rsp_last),
+    .ring_din(ring_din),
+    .ring_dout(ring_dout),
+    .ring_shift(ring_shift),
+    .ring_capture(ring_capture),
+    .ring_update(ring_update),
+    .rst_core_n(rst_core_n),
+    .rst_emu_n(rst_emu_n),
+    .rst_ring_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  dimm_phy_model dimm (
+    .ck_core(ck_core),
+    .rst_core_n(rst_core_n),
+    .phy_init_done(phy_init_done),
+    .rck(rck),
+    .phy_rd_data(phy_rd_data),
+    .phy_rd_dbi_n(phy_rd_dbi_n),
+    .phy_rd_valid(phy_rd_valid),
+    .phy_wr_data(phy_wr_data),
+    .phy_wr_dbi_n(phy_wr_dbi_n),
+    .phy_wr_en(phy_wr_en),
+    .phy_ca_act_n(phy_ca_act_n),
+    .phy_ca_cs_n(phy_ca_cs_n),
+    .phy_ca_addr(phy_ca_addr),
+    .phy_ca_bg(phy_ca_bg),
+    .phy_ca_ba(phy_ca_ba),
+    .phy_ca_cke(phy_ca_cke),
+    .phy_ca_odt(phy_ca_odt)
+  );
+
+  emulator_agent emulator (
+    .ck_emu(ck_emu),
+    .rst_emu_n(rst_emu_n),
+    .rst_core_n(rst_core_n),
+    .emu_req_valid(emu_req_valid),
+    .emu_req_ready(emu_req_ready),
+    .emu_req_data(emu_req_data),
+    .emu_req_last(emu_req_last),
+    .emu_rsp_valid(emu_rsp_valid),
+    .emu_rsp_ready(emu_rsp_ready),
+    .emu_rsp_data(emu_rsp_data),
+    .emu_rsp_last(emu_rsp_last)
+  );
+
+  // training sets the read latency to the largest arrival plus this margin, and a stream of reads is
+  // served up to the smallest arrival plus the span
+  localparam int LATENCY_MARGIN = 3;
+  localparam int STREAM_SPAN = 15;
+
+  // run set-up
+  string test_name;
+  int seed;
+  int watchdog_us;
+  real emu_period_ns;
+  real ring_period_ns;
+  bit finished;
+
+  // register ring image: bytes 0..23 as the bench last wrote them, 0..41 as last read
+  logic [7:0] ring_params[PARAM_BYTES];
+  logic [7:0] ring_updated[PARAM_BYTES];
+  logic [7:0] ring_read[RING_BYTES];
+  int trained_latency;
+  int earliest_arrival;
+
+  // clocks
+  initial begin
+    ck_core = 1'b0;
+    ck_emu = 1'b0;
+    ck_ring = 1'b0;
+    #0.001;
+    fork
+      forever begin
+        #(core_period_ns / 2.0);
+        ck_core = ~ck_core;
+      end
+      begin
+        #0.37;
+        forever begin
+          #(emu_period_ns / 2.0);
+          ck_emu = ~ck_emu;
+        end
+      end
+      begin
+        #1.13;
+        forever begin
+          #(ring_period_ns / 2.0);
+          ck_ring = ~ck_ring;
+        end
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
+    report();
+  end
+
+  always @(posedge ck_core) begin
+    if (error_count >= 20 && !finished) begin
+      report();
+    end
+  end
+
+  task automatic report();
+    finished = 1;
+    $display("checked: requests %0d reads, %0d writes, %0d prefetches (%0d lines), %0d malformed",
+             model.sent_reads, model.sent_writes, model.sent_prefetches, model.sent_prefetch_lines,
+             model.sent_bad);
+    $display("checked: responses %0d (%0d read data compared, %0d write acks, %0d prefetch acks, %0d errors)",
+             responses_seen, model.data_compares, model.answered_writes, model.answered_prefetches,
+             model.answered_errors);
+    $display("checked: %0d responses passed an earlier request, %0d answered a request dropped by a reset",
+             model.overtakes, model.answered_cancelled);
+    $display("checked: DDR commands ACT %0d RD %0d WR %0d PRE %0d PREA %0d REF %0d MRS %0d, %0d timing rules",
+             count_act, count_rd, count_wr, count_pre, count_prea, count_ref, count_mrs, count_timing_checks);
+    $display("checked: %0d read bursts, %0d write bursts against the model, %0d CRC, %0d DBI bytes",
+             count_read_bursts, model.dimm_writes, count_crc_checks, count_dbi_bytes);
+    $display("checked: %0d write bursts cut by a core reset", model.dimm_lost_writes);
+    $display("checked: %0d link cycles in reset, most REF owed %0d, lane delays %0d %0d %0d %0d %0d %0d %0d %0d",
+             count_handshake_checks, max_refresh_owed, lane_delay[0], lane_delay[1], lane_delay[2],
+             lane_delay[3], lane_delay[4], lane_delay[5], lane_delay[6], lane_delay[7]);
+    $display("FIGURE cycles %0d", count_core_cycles);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // line addresses
+  function automatic line_addr_t dimm_line(int row, int bank, int column, int group);
+    return {17'(row), 2'(bank), 7'(column), 2'(group)};
+  endfunction
+
+  function automatic line_addr_t set_line(int set, int tag);
+    return {21'(tag), 7'(set)};
+  endfunction
+
+  // emulator requests
+  task automatic wait_txn(output int txn);
+    txn = allocate_txn();
+    while (txn < 0) begin
+      @(posedge ck_emu);
+      txn = allocate_txn();
+    end
+  endtask
+
+  task automatic read(line_addr_t line);
+    int txn;
+    wait_txn(txn);
+    send_queue.push_back(packet(OPCODE_READ, txn, line, 1, '0));
+  endtask
+
+  task automatic write(line_addr_t line, line_data_t data);
+    int txn;
+    wait_txn(txn);
+    send_queue.push_back(packet(OPCODE_WRITE, txn, line, 1, data));
+  endtask
+
+  task automatic write_random(line_addr_t line);
+    write(line, random_line());
+  endtask
+
+  task automatic prefetch(line_addr_t line, int count);
+    int txn;
+    wait_txn(txn);
+    send_queue.push_back(packet(OPCODE_PREFETCH, txn, line, count, '0));
+  endtask
+
+  task automatic throttle(int depth);
+    while (send_queue.size() > depth) begin
+      @(posedge ck_emu);
+    end
+  endtask
+
+  task automatic wait_idle(int limit_us);
+    realtime start;
+    start = $realtime;
+    while (link_busy || send_queue.size() > 0 || model.pending() > 0) begin
+      @(posedge ck_emu);
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%0d requests still unanswered after %0d us", model.pending(), limit_us));
+        foreach (model.outstanding[txn]) begin
+          $display("  outstanding transaction %0d opcode %0d line %h", txn, model.outstanding[txn].opcode,
+                   model.outstanding[txn].line);
+        end
+        report();
+      end
+    end
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge ck_core);
+  endtask
+
+  // register ring: capture, 42 shifts that put ring_params into bytes 0..23, then update
+  // The bench drives and samples the ring at falling edges: Verilator resumes a task after the
+  // rising edge's non-blocking updates, so a task must not act on the edge that the design uses.
+  // ring_dout is register 41 itself, so each byte is read before the shift that moves it out.
+  task automatic ring_transfer(bit capture, bit update);
+    @(negedge ck_ring);
+    ring_capture = capture;
+    @(negedge ck_ring);
+    ring_capture = 1'b0;
+    for (int index = 41; index >= 0; index--) begin
+      ring_read[index] = ring_dout;
+      ring_shift = 1'b1;
+      ring_din = ring_byte(index);
+      @(negedge ck_ring);
+    end
+    ring_shift = 1'b0;
+    if (update) begin
+      ring_update = 1'b1;
+      @(negedge ck_ring);
+      ring_update = 1'b0;
+      ring_updated = ring_params;
+    end
+  endtask
+
+  function automatic logic [7:0] ring_byte(int index);
+    return index < PARAM_BYTES ? ring_params[index] : 8'h00;
+  endfunction
+
+  // the core has taken an update 8 ring cycles later, and applies it once drained
+  task automatic ring_program();
+    ring_transfer(0, 1);
+    repeat (10) @(posedge ck_ring);
+  endtask
+
+  // status reaches the ring 16 ring cycles after an event in the core
+  task automatic ring_status();
+    repeat (16) @(posedge ck_ring);
+    ring_transfer(1, 0);
+    for (int i = 0; i < PARAM_BYTES; i++) begin
+      check(ring_read[i] == ring_updated[i], $sformatf("ring byte %0d reads %0d after an update with %0d", i,
+                                                      ring_read[i], ring_updated[i]));
+    end
+  endtask
+
+  function automatic void params_default();
+    for (int i = 0; i < PARAM_BYTES; i++) begin
+      ring_params[i] = default_byte(i);
+      ring_updated[i] = default_byte(i);
+    end
+  endfunction
+
+  task automatic set_latency(int latency);
+    ring_params[18] = 8'(latency);
+    ring_program();
+    active_latency = latency;
+  endtask
+
+  task automatic set_refresh(int interval);
+    ring_params[14] = 8'(interval);
+    ring_params[15] = 8'(interval >> 8);
+    ring_program();
+    refresh_interval = interval;
+  endtask
+
+  // One mode register write through the ring, with the lane flags that go with it. With write CRC
+  // on, t_wtr_s, t_wtr_l and t_wr are programmed one cycle longer.
+  task automatic set_mode(bit read_dbi, bit write_dbi, bit write_crc, logic [2:0] register, logic [16:0] value);
+    logic [23:0] mrs;
+    mrs = {3'd0, 1'b0, register[2], register[1:0], value};
+    ring_params[7] = 8'(T_WTR_S + (write_crc ? 1 : 0));
+    ring_params[8] = 8'(T_WTR_L + (write_crc ? 1 : 0));
+    ring_params[10] = 8'(T_WR + (write_crc ? 1 : 0));
+    ring_params[20] = {4'd0, 1'b1, write_crc, write_dbi, read_dbi};
+    ring_params[21] = mrs[7:0];
+    ring_params[22] = mrs[15:8];
+    ring_params[23] = mrs[23:16];
+    expected_mrs = mrs;
+    expect_mrs_pending = 1;
+    ring_program();
+    ring_params[20][3] = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 4000 && expect_mrs_pending; wait_cycles++) begin
+      @(posedge ck_core);
+    end
+    check(!expect_mrs_pending, $sformatf("the MRS to mode register %0d never reached the DIMM", register));
+  endtask
+
+  // first read, arrival from the ring, then the trained latency
+  task automatic train();
+    int highest;
+    int arrival;
+    int lowest_offset;
+    int highest_offset;
+    read(dimm_line(1000, 2, 77, 3));
+    wait_idle(20);
+    ring_status();
+    highest = 0;
+    earliest_arrival = 63;
+    lowest_offset = 1000;
+    highest_offset = -1000;
+    for (int k = 0; k < 8; k++) begin
+      arrival = int'(ring_read[24+k]);
+      highest = arrival > highest ? arrival : highest;
+      earliest_arrival = arrival < earliest_arrival ? arrival : earliest_arrival;
+      lowest_offset = arrival - lane_delay[k] < lowest_offset ? arrival - lane_delay[k] : lowest_offset;
+      highest_offset = arrival - lane_delay[k] > highest_offset ? arrival - lane_delay[k] : highest_offset;
+    end
+    note($sformatf("arrival by lane %0d %0d %0d %0d %0d %0d %0d %0d, status %h", ring_read[24], ring_read[25],
+                   ring_read[26], ring_read[27], ring_read[28], ring_read[29], ring_read[30], ring_read[31],
+                   ring_read[41]));
+    check(ring_read[41][0] == 1'b1, "ring status does not show the start-up sequence done");
+    check(ring_read[41][2] == 1'b1, "ring status does not show drained while idle");
+    check(highest_offset - lowest_offset <= 1,
+          "train_arrival does not follow the lanes' PHY delays within one cycle");
+    trained_latency = highest + LATENCY_MARGIN;
+    set_latency(trained_latency);
+    note($sformatf("read latency trained to %0d", trained_latency));
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_emu_n = 1'b0;
+    rst_ring_n = 1'b0;
+    phy_init_done = 1'b0;
+    ring_din = '0;
+    ring_shift = 1'b0;
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    #100;
+    rst_ring_n = 1'b1;
+    #13;
+    rst_emu_n = 1'b1;
+    #7;
+    rst_core_n = 1'b1;
+    core_cycles(40);
+    @(negedge ck_core);
+    phy_init_done = 1'b1;
+  endtask
+
+  initial begin
+    finished = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.25;
+    end
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
+      watchdog_us = 150;
+    end
+    emu_period_ns = 4.0;
+    ring_period_ns = 20.0;
+    void'($urandom(seed));
+    choose_lanes();
+    model = new();
+    params_default();
+    note($sformatf("run %s seed %0d", test_name, seed));
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "align": test_align();
+      "latency": test_latency();
+      "hazards": test_hazards();
+      "storm": test_storm();
+      "resets": test_resets();
+      "core_reset": test_core_reset();
+      "cases": test_cases();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    wait_idle(100);
+    core_cycles(100);
+    report();
+  end
+
+  // PHY: lane arrivals are spread over six core cycles. In the alignment run every rck has its own
+  // random phase. Elsewhere each rck takes one of two random phases half a period apart, so that both
+  // its edges fall on the other phase's edges and the simulator has four clock events per core cycle,
+  // not eighteen, which makes a run three times faster.
+  function automatic void choose_lanes();
+    int early;
+    int late;
+    int phase;
+    late = $urandom_range(0, 7);
+    do begin
+      early = $urandom_range(0, 7);
+    end while (early == late);
+    phase = $urandom_range(80, 540);
+    for (int k = 0; k < 8; k++) begin
+      lane_delay[k] = $urandom_range(0, LANE_SPREAD - 1);
+      lane_phase_ps[k] = phase + 625 * $urandom_range(0, 1);
+    end
+    lane_delay[late] = LANE_SPREAD - 1;
+    lane_delay[early] = 0;
+    lane_phase_ps[late] = phase;
+    lane_phase_ps[early] = phase + 625;
+    if (test_name == "align") begin
+      for (int k = 0; k < 8; k++) begin
+        lane_phase_ps[k] = $urandom_range(60, 1190);
+      end
+    end
+  endfunction
+
+  // sustained row-hit prefetch stream
+  task automatic test_workload();
+    line_addr_t base;
+    int reads_before;
+    realtime span;
+    train();
+    base = dimm_line(3, 0, 0, 0);
+    reads_before = count_rd;
+    prefetch_ack_times.delete();
+    read_log_time.delete();
+    log_reads = 1;
+    for (int p = 0; p < 65; p++) begin
+      prefetch(base + 28'(16 * p), 16);
+    end
+    wait_idle(100);
+    log_reads = 0;
+    if (read_log_time.size() >= 1040) begin
+      note($sformatf("workload: RD 16 to RD 1040 take %0.3f cycles per line at the DIMM",
+                     (read_log_time[1039] - read_log_time[15]) / core_period_ns / 1024.0));
+    end
+    read_log_time.delete();
+    read_log_line.delete();
+    read_log_latency.delete();
+    check(prefetch_ack_times.size() == 65, $sformatf("%0d prefetch acknowledges, expected 65",
+                                                      prefetch_ack_times.size()));
+    check(count_rd - reads_before == 1040, $sformatf("%0d RD for 1040 prefetched lines", count_rd - reads_before));
+    span = prefetch_ack_times[prefetch_ack_times.size()-1] - prefetch_ack_times[0];
+    $display("FIGURE fill_cycles_per_line %0.3f", span / core_period_ns / 1024.0);
+    $display("FIGURE stream_start_ns %0.1f", prefetch_ack_times[0]);
+    $display("FIGURE stream_end_ns %0.1f", prefetch_ack_times[prefetch_ack_times.size()-1]);
+    for (int i = 0; i < 24; i++) begin
+      read(base + 28'(1040 - 24 + i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      read(base + 28'(i * 130));
+    end
+    wait_idle(50);
+  endtask
+
+  // Fill streams for the bound alignment checker of the separate alignment run, at the trained
+  // latency and at the longest latency that a stream allows on the earliest lane.
+  task automatic test_align();
+    line_addr_t base;
+    int longest;
+    train();
+    core_cycles(200);
+    log_reads = 1;
+    base = dimm_line(40, 1, 0, 0);
+    for (int p = 0; p < 24; p++) begin
+      prefetch(base + 28'(16 * p), 16);
+    end
+    for (int i = 0; i < 32; i++) begin
+      read(base + 28'(1000 + 7 * i));
+    end
+    wait_idle(60);
+    longest = earliest_arrival + STREAM_SPAN < 47 ? earliest_arrival + STREAM_SPAN : 47;
+    if (longest > trained_latency) begin
+      set_latency(longest);
+      note($sformatf("read latency %0d for the second stream", longest));
+      for (int p = 0; p < 8; p++) begin
+        prefetch(base + 28'(2048 + 16 * p), 16);
+      end
+      wait_idle(60);
+    end
+    core_cycles(100);
+  endtask
+
+  // random reads, writes and prefetches over a small pool
+  task automatic test_random();
+    line_addr_t pool[$];
+    int choice;
+    train();
+    if ($test$plusargs("dbi")) begin
+      set_mode(1, 1, 0, 3'd5, 17'h01800);
+      set_mode(1, 1, 1, 3'd2, 17'h01000);
+      check(dimm_read_dbi && dimm_write_dbi && dimm_write_crc, "DBI and CRC are not on in the DIMM");
+    end
+    for (int set = 0; set < 8; set++) begin
+      for (int tag = 0; tag < 6; tag++) begin
+        pool.push_back(set_line(set * 17 + 3, tag * 9 + 1));
+      end
+    end
+    for (int i = 0; i < 240; i++) begin
+      if (i % 50 == 0) begin
+        response_ready_percent = $urandom_range(40, 100);
+        request_gap_percent = $urandom_range(0, 60);
+      end
+      choice = $urandom_range(1, 100);
+      if (choice <= 45) begin
+        read(pool[$urandom_range(0, pool.size() - 1)]);
+      end else if (choice <= 80) begin
+        write_random(pool[$urandom_range(0, pool.size() - 1)]);
+      end else if (choice <= 92) begin
+        prefetch(pool[$urandom_range(0, pool.size() - 1)], $urandom_range(1, 16));
+      end else begin
+        read(28'($urandom()));
+      end
+      throttle(3);
+
+      // write CRC alone for the rest of the run
+      if (i == 150 && $test$plusargs("dbi")) begin
+        set_mode(0, 0, 1, 3'd5, 17'h00000);
+        check(!dimm_read_dbi && !dimm_write_dbi && dimm_write_crc, "write CRC alone is not on in the DIMM");
+      end
+
+      // the response link stalls until the design holds admission
+      if (i == 180) begin
+        response_ready_percent = 0;
+        core_cycles(1200);
+        response_ready_percent = 100;
+      end
+
+      // timing updates against traffic, the second while the first may still be open
+      if (i == 120) begin
+        ring_params[0] = 8'(T_RCD + 3);
+        ring_params[2] = 8'(T_RAS + 5);
+        ring_transfer(0, 1);
+        ring_params[1] = 8'(T_RP + 2);
+        ring_program();
+      end
+      if (i == 220) begin
+        ring_params[0] = 8'(T_RCD);
+        ring_params[1] = 8'(T_RP);
+        ring_params[2] = 8'(T_RAS);
+        ring_program();
+      end
+    end
+    response_ready_percent = 100;
+    request_gap_percent = 0;
+    foreach (pool[i]) begin
+      read(pool[i]);
+      throttle(3);
+    end
+    wait_idle(100);
+  endtask
+
+
+  // command on phy_ca_* in the current cycle, read at the falling edge
+  function automatic string command_now();
+    if (phy_ca_cs_n) begin
+      return "";
+    end
+    if (!phy_ca_act_n) begin
+      return "ACT";
+    end
+    case (phy_ca_addr[16:14])
+      3'b101: return "RD";
+      3'b100: return "WR";
+      3'b001: return "REF";
+      3'b010: return phy_ca_addr[10] ? "PREA" : "PRE";
+      3'b000: return "MRS";
+      default: return "?";
+    endcase
+  endfunction
+
+  task automatic wait_command(string name, int limit_cycles);
+    for (int waited = 0; waited < limit_cycles; waited++) begin
+      @(negedge ck_core);
+      if (command_now() == name) begin
+        return;
+      end
+    end
+    fail($sformatf("no %s on the command pins within %0d cycles", name, limit_cycles));
+  endtask
+
+  // reset of one domain; the emulator's access goes in the first ck_emu cycle after the release
+  task automatic pulse_core_reset(int hold_cycles);
+    rst_core_n = 1'b0;
+    core_cycles(hold_cycles);
+    @(negedge ck_core);
+    rst_core_n = 1'b1;
+    model.core_reset_done();
+    refresh_interval = T_REFI;
+  endtask
+
+  // the core runs on the default parameters after its reset, which serve single reads
+  task automatic after_core_reset(line_addr_t first);
+    read(first);
+    wait_idle(40);
+    active_latency = int'(default_byte(18));
+  endtask
+
+  // read misses kept outstanding until a named command is on the pins
+  task automatic reads_until(string name, int base_row, int limit_cycles);
+    bit seen;
+    seen = 0;
+    fork
+      begin
+        for (int i = 0; !seen && i < 400; i++) begin
+          read(dimm_line(base_row + i, i % 4, (i * 7) % 128, i % 4));
+          while (!seen && model.pending() + send_queue.size() > 6) begin
+            @(posedge ck_emu);
+          end
+        end
+      end
+    join_none
+    wait_command(name, limit_cycles);
+    seen = 1;
+    check(model.pending() > 0, $sformatf("no read outstanding when %s was sent", name));
+  endtask
+
+  // read latency one cycle short then corrected, hits to ways being filled, malformed requests
+  task automatic test_latency();
+    line_addr_t base;
+    line_addr_t fresh;
+    link_packet item;
+    int errors_before;
+    int flagged;
+    int highest;
+    train();
+
+    // R8: one cycle short, then the trained value
+    highest = trained_latency - LATENCY_MARGIN;
+    model.errors_allowed = 1;
+    set_latency(trained_latency - 1);
+    errors_before = model.allowed_errors_seen;
+    for (int i = 0; i < 6; i++) begin
+      read(dimm_line(200 + i, i % 4, 9 + i, i % 4));
+      read(dimm_line(200 + i, i % 4, 9 + i, i % 4));
+    end
+    prefetch(dimm_line(210, 0, 0, 0), 8);
+    read(dimm_line(220, 1, 1, 1));
+    write_random(dimm_line(220, 1, 1, 1));
+    read(dimm_line(220, 1, 1, 1));
+    core_cycles(300);
+    ring_transfer(1, 0);
+    check(ring_read[41][1] == 1'b1, "ring status does not show recovering while fills fail");
+    wait_idle(40);
+    model.errors_allowed = 0;
+    check(model.allowed_errors_seen > errors_before, "no error response with the read latency one cycle short");
+    ring_status();
+    flagged = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (ring_read[40][k]) begin
+        flagged++;
+        check(int'(ring_read[24+k]) == highest, $sformatf("lane %0d flagged a read error but arrives early (%0d)", k,
+                                                      ring_read[24+k]));
+        check(ring_read[32+k] > 0, $sformatf("lane %0d flagged with an error count of 0", k));
+      end
+    end
+    check(flagged > 0, "no lane error flag after reads one cycle short");
+    note($sformatf("one cycle short: %0d error responses, error flags %b", model.allowed_errors_seen - errors_before,
+                   ring_read[40]));
+    set_latency(trained_latency);
+    for (int i = 0; i < 6; i++) begin
+      read(dimm_line(200 + i, i % 4, 9 + i, i % 4));
+    end
+    prefetch(dimm_line(210, 0, 0, 0), 8);
+    read(dimm_line(210, 0, 0, 0) + 3);
+    wait_idle(40);
+
+    // R1 at the shortest latency: warm lines hit while other lines fill every way
+    base = dimm_line(300, 0, 0, 0);
+    fresh = dimm_line(310, 0, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      prefetch(base + 28'(16 * p), 16);
+    end
+    wait_idle(40);
+    for (int p = 0; p < 8; p++) begin
+      prefetch(fresh + 28'(16 * p), 16);
+      read(base + 28'($urandom_range(0, 127)));
+      read(base + 28'($urandom_range(0, 127)));
+    end
+    wait_idle(40);
+    for (int i = 0; i < 16; i++) begin
+      read(fresh + 28'($urandom_range(0, 127)));
+    end
+    wait_idle(40);
+
+    // a stream at the longest latency that the lanes serve for a stream
+    set_latency(earliest_arrival + STREAM_SPAN < 47 ? earliest_arrival + STREAM_SPAN : 47);
+    fresh = dimm_line(330, 0, 0, 0);
+    for (int p = 0; p < 3; p++) begin
+      prefetch(fresh + 28'(16 * p), 16);
+    end
+    wait_idle(40);
+    for (int i = 0; i < 8; i++) begin
+      read(fresh + 28'(6 * i));
+    end
+    wait_idle(40);
+
+    // R1 at the longest latency: fills spaced so that the deskew FIFO never holds more than eight words
+    set_latency(47);
+    fresh = dimm_line(320, 0, 0, 0);
+    for (int i = 0; i < 40; i++) begin
+      prefetch(fresh + 28'(i), 1);
+      read(base + 28'($urandom_range(0, 127)));
+      read(fresh + 28'($urandom_range(0, i)));
+      throttle(1);
+    end
+    wait_idle(40);
+    set_latency(trained_latency);
+
+    // malformed requests, each followed by a good one
+    for (int i = 0; i < 7; i++) begin
+      int txn;
+      line_addr_t line;
+      line = dimm_line(400 + i, 1, i, 2);
+      wait_txn(txn);
+      item = packet(OPCODE_READ, txn, line, 1, '0);
+      item.item.expect_error = 1;
+      item.beats.delete();
+      case (i)
+        0: begin
+          item.item.opcode = OPCODE_RESERVED;
+          item.beats.push_back({1'b1, header(OPCODE_RESERVED, 8'(txn), line, 1)});
+        end
+        1: begin
+          item.item.opcode = OPCODE_RESERVED;
+          item.beats.push_back({1'b0, header(OPCODE_RESERVED, 8'(txn), line, 1)});
+          item.beats.push_back({1'b0, 128'(random_line())});
+          item.beats.push_back({1'b1, 128'(random_line())});
+        end
+        2: begin
+          item.beats.push_back({1'b0, header(OPCODE_READ, 8'(txn), line, 1)});
+          item.beats.push_back({1'b1, 128'(random_line())});
+        end
+        3: begin
+          item.item.opcode = OPCODE_PREFETCH;
+          item.beats.push_back({1'b0, header(OPCODE_PREFETCH, 8'(txn), line, 4)});
+          item.beats.push_back({1'b1, 128'(random_line())});
+        end
+        4: begin
+          item.item.opcode = OPCODE_WRITE;
+          item.beats.push_back({1'b1, header(OPCODE_WRITE, 8'(txn), line, 1)});
+        end
+        5: begin
+          item.item.opcode = OPCODE_WRITE;
+          item.beats.push_back({1'b0, header(OPCODE_WRITE, 8'(txn), line, 1)});
+          item.beats.push_back({1'b0, 128'(random_line())});
+          item.beats.push_back({1'b1, 128'(random_line())});
+        end
+        default: begin
+          item.item.opcode = OPCODE_WRITE;
+          item.beats.push_back({1'b0, header(OPCODE_WRITE, 8'(txn), line, 1)});
+          for (int beat = 0; beat < 5; beat++) begin
+            item.beats.push_back({beat == 4, 128'(random_line())});
+          end
+        end
+      endcase
+      send_queue.push_back(item);
+      if (i % 2 == 0) begin
+        write_random(line);
+      end
+      read(line);
+    end
+    wait_idle(40);
+    check(model.answered_errors >= 7, "fewer than seven error responses to malformed requests");
+  endtask
+
+  // directed cases of the design review: R3, R5, R10, S1, S2, S3
+  task automatic test_hazards();
+    line_addr_t line;
+    line_addr_t other;
+    line_addr_t victims[4];
+    int overtakes_before;
+    train();
+    response_ready_percent = 100;
+
+    // R3: write then read of one line back to back, and two sets of one parity
+    for (int i = 0; i < 8; i++) begin
+      line = set_line(5 + 2 * i, 40 + i);
+      write_random(line);
+      read(line);
+      write_random(line);
+      write_random(line);
+      read(line);
+    end
+    wait_idle(40);
+    for (int i = 0; i < 8; i++) begin
+      write_random(set_line(5, 60 + i));
+      read(set_line(7, 60 + i));
+      read(set_line(5, 60 + i));
+      write_random(set_line(7, 70 + i));
+      read(set_line(7, 70 + i));
+    end
+    wait_idle(40);
+
+    // R5: refill of a warm set, clean and dirty
+    for (int set = 20; set < 22; set++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        if (set == 21) begin
+          write_random(set_line(set, 100 + tag));
+        end else begin
+          prefetch(set_line(set, 100 + tag), 1);
+        end
+      end
+      wait_idle(20);
+      for (int tag = 0; tag < 4; tag++) begin
+        read(set_line(set, 100 + tag));
+      end
+      for (int tag = 0; tag < 4; tag++) begin
+        prefetch(set_line(set, 110 + tag), 1);
+      end
+      wait_idle(20);
+      for (int tag = 0; tag < 4; tag++) begin
+        read(set_line(set, 110 + tag));
+        read(set_line(set, 100 + tag));
+      end
+      wait_idle(20);
+    end
+
+    // S1: a write to the victim, and a read of it, while the allocating miss waits for its fill
+    for (int round = 0; round < 2; round++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        victims[tag] = set_line(30 + round, 120 + tag);
+        if (round == 1) begin
+          write_random(victims[tag]);
+        end else begin
+          read(victims[tag]);
+        end
+      end
+      wait_idle(20);
+      read(set_line(30 + round, 130));
+      for (int tag = 0; tag < 4; tag++) begin
+        if (round == 0) begin
+          write_random(victims[tag]);
+        end
+        read(victims[tag]);
+      end
+      wait_idle(20);
+      for (int tag = 0; tag < 8; tag++) begin
+        prefetch(set_line(30 + round, 140 + tag), 1);
+      end
+      wait_idle(20);
+      for (int tag = 0; tag < 4; tag++) begin
+        read(victims[tag]);
+      end
+      wait_idle(20);
+    end
+
+    // S2: prefetch A, write A, write B back to back
+    for (int i = 0; i < 4; i++) begin
+      line = set_line(40 + i, 150);
+      other = set_line(50 + i, 150);
+      prefetch(line, 1);
+      write_random(line);
+      write_random(other);
+      wait_idle(20);
+      read(line);
+      read(other);
+    end
+    wait_idle(20);
+
+    // S3: a prefetch right behind a write of an uncached line fetches nothing
+    for (int i = 0; i < 4; i++) begin
+      line = set_line(60 + i, 160);
+      watch_line = line;
+      watch_line_reads = 0;
+      write_random(line);
+      prefetch(line - 1, 3);
+      wait_idle(20);
+      read(line);
+      wait_idle(20);
+      check(watch_line_reads == 0, $sformatf("line %h was read from the DIMM after its write", line));
+    end
+    watch_line = '1;
+
+    // R10: a hit behind a miss, matched by transaction number
+    overtakes_before = model.overtakes;
+    for (int i = 0; i < 8; i++) begin
+      read(set_line(70 + i, 170));
+    end
+    wait_idle(20);
+    for (int i = 0; i < 8; i++) begin
+      read(set_line(80 + i, 171));
+      read(set_line(70 + i, 170));
+    end
+    wait_idle(20);
+    note($sformatf("hit under miss: %0d responses overtook an earlier request", model.overtakes - overtakes_before));
+  endtask
+
+  // review case R4: same-set storm, full write buffer, refresh under full load
+  task automatic test_storm();
+    line_addr_t pool[$];
+    line_addr_t base;
+    int choice;
+    int writes_before;
+    train();
+
+    // same-set storm
+    for (int tag = 0; tag < 12; tag++) begin
+      pool.push_back(set_line(9, 200 + tag * 3));
+    end
+    response_ready_percent = 50;
+    for (int i = 0; i < 90; i++) begin
+      choice = $urandom_range(1, 100);
+      if (choice <= 40) begin
+        read(pool[$urandom_range(0, 11)]);
+      end else if (choice <= 80) begin
+        write_random(pool[$urandom_range(0, 11)]);
+      end else begin
+        prefetch(pool[$urandom_range(0, 11)], 1);
+      end
+      throttle(2);
+    end
+    response_ready_percent = 100;
+    wait_idle(60);
+    foreach (pool[i]) begin
+      read(pool[i]);
+    end
+    wait_idle(20);
+
+    // full write buffer: 128 dirty lines, then 128 fills that evict them
+    writes_before = count_wr;
+    for (int set = 0; set < 32; set++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        write_random(set_line(set, 300 + tag));
+      end
+      throttle(2);
+    end
+    wait_idle(40);
+    for (int tag = 0; tag < 4; tag++) begin
+      prefetch(set_line(0, 310 + tag), 16);
+      prefetch(set_line(16, 310 + tag), 16);
+    end
+    wait_idle(40);
+    for (int i = 0; i < 24; i++) begin
+      read(set_line($urandom_range(0, 31), 300 + $urandom_range(0, 3)));
+    end
+    wait_idle(40);
+    note($sformatf("write buffer run: %0d WR to the DIMM", count_wr - writes_before));
+    check(count_wr - writes_before >= 48, "fewer write-backs than the write buffer holds");
+
+    // refresh under full load
+    set_refresh(600);
+    base = dimm_line(500, 0, 0, 0);
+    for (int p = 0; p < 24; p++) begin
+      prefetch(base + 28'(16 * p), 16);
+      if (p % 4 == 0) begin
+        read(base + 28'($urandom_range(0, 16 * p + 15)));
+      end
+    end
+    wait_idle(60);
+    set_refresh(T_REFI);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it ends
+  task automatic test_resets();
+    line_addr_t pool[$];
+    int emu_responses;
+    train();
+    for (int i = 0; i < 24; i++) begin
+      pool.push_back(set_line(11 * i % 128, 400 + i % 5));
+    end
+
+    // ring reset with read and write DBI on, so that parameters falling back to the defaults would show
+    set_mode(1, 1, 0, 3'd5, 17'h01800);
+    random_traffic(pool, 30);
+    core_cycles(200);
+    @(negedge ck_ring);
+    rst_ring_n = 1'b0;
+    repeat (2) @(negedge ck_ring);
+    check(ring_dout == 8'h00, "ring_dout is not 0 in ring reset");
+    rst_ring_n = 1'b1;
+    ring_transfer(1, 0);
+    ring_transfer(1, 0);
+    for (int i = 0; i < PARAM_BYTES; i++) begin
+      check(ring_read[i] == default_byte(i), $sformatf("ring byte %0d is %0d after a ring reset", i, ring_read[i]));
+      ring_updated[i] = default_byte(i);
+    end
+    random_traffic(pool, 30);
+    wait_idle(40);
+    set_mode(0, 0, 0, 3'd5, 17'h00000);
+
+    // emulator reset
+    random_traffic(pool, 20);
+    core_cycles(150);
+    @(negedge ck_emu);
+    rst_emu_n = 1'b0;
+    repeat (6) @(negedge ck_emu);
+    rst_emu_n = 1'b1;
+    read(pool[0]);
+    random_traffic(pool, 20);
+    wait_idle(40);
+
+    // S5: a read behind a refresh, two emulator resets 100 ns apart, the same transaction number again
+    set_refresh(800);
+    wait_command("REF", 3000);
+    txn_in_use[17] = 1;
+    send_queue.push_back(packet(OPCODE_READ, 17, dimm_line(600, 1, 1, 1), 1, '0));
+    #40;
+    rst_emu_n = 1'b0;
+    #20;
+    rst_emu_n = 1'b1;
+    #80;
+    rst_emu_n = 1'b0;
+    #20;
+    rst_emu_n = 1'b1;
+    emu_responses = responses_seen;
+    txn_in_use[17] = 1;
+    send_queue.push_back(packet(OPCODE_READ, 17, dimm_line(601, 2, 2, 2), 1, '0));
+    wait_idle(20);
+    core_cycles(1500);
+    check(responses_seen - emu_responses == 1, $sformatf("%0d responses for transaction 17 after two emulator resets",
+                                                         responses_seen - emu_responses));
+    set_refresh(T_REFI);
+
+    // core reset
+    random_traffic(pool, 20);
+    core_cycles(120);
+    @(negedge ck_core);
+    pulse_core_reset(20);
+    after_core_reset(pool[1]);
+    random_traffic(pool, 20);
+    foreach (pool[i]) begin
+      read(pool[i]);
+    end
+    wait_idle(40);
+  endtask
+
+  // R7 and S4: core reset just after REF, ACT and WR with reads outstanding, at the default latency
+  task automatic test_core_reset();
+    line_addr_t victims[4];
+
+    // S4, and R7 just after ACT: a reset asserted in the cycle an ACT is on the pins, after start-up
+    reads_until("ACT", 700, 8000);
+    rst_core_n = 1'b0;
+    core_cycles(20);
+    @(negedge ck_core);
+    rst_core_n = 1'b1;
+    model.core_reset_done();
+    after_core_reset(dimm_line(710, 0, 0, 0));
+
+    // just after REF
+    set_refresh(700);
+    reads_until("REF", 720, 3000);
+    @(negedge ck_core);
+    pulse_core_reset(20);
+    after_core_reset(dimm_line(740, 1, 0, 0));
+
+    // just after WR: dirty lines evicted, one of them read back so that its write-back is urgent
+    for (int tag = 0; tag < 4; tag++) begin
+      victims[tag] = set_line(33, 500 + tag);
+      write_random(victims[tag]);
+    end
+    wait_idle(20);
+    for (int tag = 0; tag < 4; tag++) begin
+      prefetch(set_line(33, 510 + tag), 1);
+    end
+    for (int tag = 0; tag < 4; tag++) begin
+      read(victims[tag]);
+    end
+    reads_until("WR", 780, 4000);
+    @(negedge ck_core);
+    pulse_core_reset(20);
+    after_core_reset(victims[0]);
+    for (int tag = 0; tag < 4; tag++) begin
+      read(victims[tag]);
+      write_random(set_line(33, 520 + tag));
+      read(set_line(33, 520 + tag));
+    end
+    wait_idle(40);
+
+    // scan_mode sends no command; the run ends there, since the macros stay disabled
+    @(negedge ck_core);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge ck_core);
+      check(phy_ca_cs_n == 1'b1, "phy_ca_cs_n is not 1 in scan_mode");
+    end
+    report();
+  endtask
+
+  task automatic random_traffic(line_addr_t pool[$], int count);
+    int choice;
+    for (int i = 0; i < count; i++) begin
+      choice = $urandom_range(1, 100);
+      if (choice <= 45) begin
+        read(pool[$urandom_range(0, pool.size() - 1)]);
+      end else if (choice <= 85) begin
+        write_random(pool[$urandom_range(0, pool.size() - 1)]);
+      end else begin
+        prefetch(pool[$urandom_range(0, pool.size() - 1)], $urandom_range(1, 3));
+      end
+      throttle(3);
+    end
+  endtask
+
+  function automatic logic [7:0] default_byte(int index);
+    logic [7:0] defaults[PARAM_BYTES];
+    defaults = '{8'd11, 8'd11, 8'd26, 8'd2, 8'd4, 8'd17, 8'd4, 8'd2, 8'd6, 8'd6, 8'd12, 8'd6,
+                 8'(440), 8'(440 >> 8), 8'(6240), 8'(6240 >> 8), 8'd12, 8'd11, 8'd28, 8'd4, 8'd0,
+                 8'd0, 8'd0, 8'd0};
+    return defaults[index];
+  endfunction
+
+
+  // Directed cases of tests/cases, listed in tb/directed_cases.txt. The cases use sets 4 to 7. Case i
+  // runs with 8 * (i mod 16) added to every line address, which keeps its bank group, bank, row and
+  // set parity but gives it sets that no earlier case has used, so the cache is empty for it without
+  // a core reset. Every sixteenth case, and a case that uses other sets, starts after a core reset
+  // instead.
+  task automatic test_cases();
+    int index_file;
+    string text;
+    string names[$];
+    index_file = $fopen("tb/directed_cases.txt", "r");
+    if (index_file == 0) begin
+      fail("tb/directed_cases.txt cannot be read");
+      return;
+    end
+    while ($fgets(text, index_file) != 0) begin
+      text = clean(text);
+      if (text.len() > 0) begin
+        names.push_back(text);
+      end
+    end
+    $fclose(index_file);
+    check(names.size() > 0, "tb/directed_cases.txt names no case");
+    train();
+    foreach (names[i]) begin
+      run_case({"tests/cases/", names[i]}, i > 0 && i % 16 == 0, 28'(8 * (i % 16)));
+    end
+    note($sformatf("%0d directed cases replayed", names.size()));
+  endtask
+
+  // text before any comment, without surrounding blanks
+  function automatic string clean(string text);
+    int first;
+    int last;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "#") begin
+        text = text.substr(0, i - 1);
+        break;
+      end
+    end
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t" || text[first] == "\n" ||
+                             text[first] == "\r")) begin
+      first++;
+    end
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" ||
+                             text[last] == "\r")) begin
+      last--;
+    end
+    return first > last ? "" : text.substr(first, last);
+  endfunction
+
+  function automatic void split(string text, ref string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == " " || text[i] == "\t") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, text.substr(i, i)};
+      end
+    end
+    if (word.len() > 0) begin
+      words.push_back(word);
+    end
+  endfunction
+
+  function automatic logic [31:0] hex_value(string word);
+    logic [31:0] value;
+    int digit;
+    value = 0;
+    for (int i = 0; i < word.len(); i++) begin
+      if (word[i] >= "0" && word[i] <= "9") begin
+        digit = int'(word[i]) - int'("0");
+      end else if (word[i] >= "a" && word[i] <= "f") begin
+        digit = int'(word[i]) - int'("a") + 10;
+      end else if (word[i] >= "A" && word[i] <= "F") begin
+        digit = int'(word[i]) - int'("A") + 10;
+      end else if ((word[i] == "x" || word[i] == "X") && i == 1 && word[0] == "0") begin
+        value = 0;
+        continue;
+      end else begin
+        fail($sformatf("'%s' is not a hexadecimal number", word));
+        return 0;
+      end
+      value = (value << 4) | 32'(digit);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [1:0] opcode_named(string word);
+    case (word)
+      "read": return OPCODE_READ;
+      "write": return OPCODE_WRITE;
+      "prefetch": return OPCODE_PREFETCH;
+      default: begin
+        fail($sformatf("'%s' is not a request kind", word));
+        return OPCODE_RESERVED;
+      end
+    endcase
+  endfunction
+
+  task automatic run_case(string path, bit reset_first, line_addr_t offset);
+    int case_file;
+    string text;
+    string statements[$];
+    string words[$];
+    int expects_txn[$];
+    logic [1:0] expects_opcode[$];
+    line_addr_t expects_line[$];
+    int expects_seed[$];
+    int txn;
+    int delay;
+    int checked;
+    logic [1:0] opcode;
+    line_addr_t line;
+    response_record record;
+    bit drained;
+
+    case_file = $fopen(path, "r");
+    if (case_file == 0) begin
+      fail($sformatf("%s cannot be read", path));
+      return;
+    end
+    while ($fgets(text, case_file) != 0) begin
+      text = clean(text);
+      if (text.len() > 0) begin
+        statements.push_back(text);
+      end
+    end
+    $fclose(case_file);
+
+    // the case's sets are empty and the DIMM holds the case's contents
+    foreach (statements[i]) begin
+      split(statements[i], words);
+      if ((words[0] == "dimm" || words[0] == "expect") && words.size() >= 4 - (words[0] == "dimm")) begin
+        line = 28'(hex_value(words[words[0] == "dimm" ? 1 : 3]));
+      end else if (words[0] == "send" && words.size() >= 5) begin
+        line = 28'(hex_value(words[4])) + (words[2] == "prefetch" ? 28'(words[5].atoi() - 1) : 28'(0));
+      end else begin
+        continue;
+      end
+      if (line[6:0] < 4 || line[6:0] > 7) begin
+        reset_first = 1;
+        offset = 0;
+      end
+    end
+    wait_idle(20);
+    if (reset_first) begin
+      @(negedge ck_core);
+      pulse_core_reset(20);
+      model.dram.delete();
+      model.lines.delete();
+    end
+    model.seeded_contents = 1;
+    foreach (statements[i]) begin
+      split(statements[i], words);
+      if (words[0] == "dimm" && words.size() == 3) begin
+        model.dram[28'(hex_value(words[1])) + offset] = seed_line(8'(hex_value(words[2])));
+      end else if (words[0] == "expect" && words.size() >= 4) begin
+        expects_txn.push_back(words[1].atoi());
+        expects_opcode.push_back(opcode_named(words[2]));
+        expects_line.push_back(28'(hex_value(words[3])) + offset);
+        expects_seed.push_back(words.size() >= 5 ? int'(hex_value(words[4])) : -1);
+      end
+    end
+    if (reset_first) begin
+      ring_program();
+    end
+    recorded.delete();
+    record_responses = 1;
+    drained = 0;
+
+    foreach (statements[i]) begin
+      split(statements[i], words);
+      if (words[0] == "dimm") begin
+        continue;
+      end else if (words[0] == "latency" && words.size() == 2) begin
+        if (words[1].atoi() < trained_latency) begin
+          note($sformatf("%s: read latency %0d is below the PHY's shortest, %0d, which is used instead", path,
+                         words[1].atoi(), trained_latency));
+        end
+        delay = words[1].atoi() < trained_latency ? trained_latency : words[1].atoi();
+        if (delay != active_latency) begin
+          set_latency(delay);
+        end
+      end else if (words[0] == "send" && words.size() >= 5) begin
+        delay = words[1].atoi();
+        opcode = opcode_named(words[2]);
+        txn = words[3].atoi();
+        line = 28'(hex_value(words[4])) + offset;
+        while (link_busy || txn_in_use[txn]) begin
+          @(posedge ck_emu);
+        end
+        while ($realtime < last_request_accepted + delay * core_period_ns) begin
+          @(posedge ck_core);
+        end
+        txn_in_use[txn] = 1;
+        if (opcode == OPCODE_WRITE) begin
+          send_queue.push_back(packet(opcode, txn, line, 1, seed_line(8'(hex_value(words[5])))));
+        end else if (opcode == OPCODE_PREFETCH) begin
+          send_queue.push_back(packet(opcode, txn, line, words[5].atoi(), '0));
+        end else begin
+          send_queue.push_back(packet(opcode, txn, line, 1, '0));
+        end
+      end else if (words[0] == "wait" && words.size() == 2) begin
+        txn = words[1].atoi();
+        for (int waited = 0; txn_in_use[txn]; waited++) begin
+          @(posedge ck_emu);
+          if (waited > 10000) begin
+            fail($sformatf("%s: no response to transaction %0d", path, txn));
+            break;
+          end
+        end
+      end else if (words[0] == "expect" && words.size() >= 4) begin
+        continue;
+      end else if (words[0] == "drain" && words.size() == 1) begin
+        wait_idle(40);
+        ring_status();
+        check(ring_read[41][2] == 1'b1, $sformatf("%s: the scheduler does not report drained", path));
+        drained = 1;
+        break;
+      end else begin
+        fail($sformatf("%s: cannot read '%s'", path, statements[i]));
+      end
+    end
+    check(drained, $sformatf("%s does not end at drain", path));
+
+    // every expect met, and no response that no expect names
+    checked = 0;
+    foreach (expects_txn[i]) begin
+      txn = expects_txn[i];
+      if (!recorded.exists(txn) || recorded[txn].items.size() == 0) begin
+        fail($sformatf("%s: no response to transaction %0d", path, txn));
+        continue;
+      end
+      record = recorded[txn].items.pop_front();
+      checked++;
+      check(record.header[1:0] == expects_opcode[i] && record.header[59:32] == expects_line[i] &&
+            !record.header[16], $sformatf("%s: response %h to transaction %0d is not the expected one", path,
+                                          record.header, txn));
+      if (expects_seed[i] >= 0) begin
+        check(record.data == seed_line(8'(expects_seed[i])),
+              $sformatf("%s: transaction %0d read data is not the line of seed %h", path, txn, expects_seed[i]));
+      end
+    end
+    foreach (recorded[other]) begin
+      check(recorded[other].items.size() == 0, $sformatf("%s: a response to transaction %0d that no expect names",
+                                                         path, other));
+    end
+    record_responses = 0;
+    note($sformatf("%s: %0d statements, %0d expects met", path, statements.size(), checked));
+  endtask
+
+endmodule
