@@ -1,0 +1,49 @@
+# physical flow, stage by stage; a stage reruns only when its inputs' content changes
+FLOW_STAGE = scripts/flow_stage.sh
+
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-views
+lane-synth:
+	$(FLOW_STAGE) lane synth
+lane-floorplan: lane-synth
+	$(FLOW_STAGE) lane floorplan
+lane-place: lane-floorplan
+	$(FLOW_STAGE) lane place
+lane-report: lane-place
+	$(FLOW_STAGE) lane report
+lane-views: lane-place
+	$(FLOW_STAGE) lane views
+
+.PHONY: carnarvon-synth carnarvon-floorplan carnarvon-place carnarvon-report
+carnarvon-synth:
+	$(FLOW_STAGE) carnarvon synth
+carnarvon-floorplan: carnarvon-synth lane-views
+	$(FLOW_STAGE) carnarvon floorplan
+carnarvon-place: carnarvon-floorplan
+	$(FLOW_STAGE) carnarvon place
+carnarvon-report: carnarvon-place
+	$(FLOW_STAGE) carnarvon report
+
+# the placed blocks against the floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-lane
+check-floorplan-lane: lane-place
+	BLOCK=lane openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+check-floorplan: check-floorplan-lane carnarvon-place
+	BLOCK=carnarvon openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+
+# constraints and taps before routing: the placed lane, and the top's netlist
+.PHONY: early
+early: lane-place carnarvon-synth
+	signoff run signoff/lane.toml -j 8 --early build/flow/lane/placed.odb --out build/flow/signoff-early-lane
+	signoff run signoff/carnarvon.toml -j 8 --early build/flow/carnarvon/synth.v --out build/flow/signoff-early-carnarvon
+
+# continuous integration: the lane through global placement, and its own checks
+.PHONY: lane-global ci-flow ci-early ci-check-floorplan
+lane-global: lane-floorplan
+	$(FLOW_STAGE) lane global
+ci-flow: lane-global
+	CHECK_DB=build/flow/lane/global_placed.odb openroad -exit -no_splash -threads 8 scripts/check_placed.tcl
+ci-early: lane-global carnarvon-synth
+	scripts/signoff_verdict.sh signoff run signoff/lane.toml -j 8 --early build/flow/lane/global_placed.odb --out build/ci/early-lane
+	scripts/signoff_verdict.sh signoff run signoff/carnarvon.toml -j 8 --early build/flow/carnarvon/synth.v --out build/ci/early-carnarvon
+ci-check-floorplan: lane-global
+	BLOCK=lane CHECK_DB=build/flow/lane/global_placed.odb openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl

@@ -1,0 +1,238 @@
+# BLOCK=lane openroad -exit -no_splash scripts/check_floorplan.tcl, from the project's root.
+# CHECK_DB may name another database or a DEF, and FLOORPLAN_DB the floorplan of the same run.
+set block_name $::env(BLOCK)
+set build build/flow/$block_name
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/placed.odb"}]
+set floorplan [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/floorplan.odb"}]
+set misses 0
+
+proc miss {message} {
+  incr ::misses
+  puts "MISS $message"
+}
+
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# flow settings from the block's configuration
+set settings [dict create]
+set config [open flow/$block_name/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+set targets [dict create \
+  lane {utilization 58.0 top_layer M6 supply_layer M6 pins {south {rck phy_*} north {ck_core core_* scan_*}}} \
+  carnarvon {utilization {} top_layer M7 supply_layer M9 pins {south {rck* phy_*} north {emu_*} west {ring_* rst_* scan_*}}}]
+set target [dict get $targets $block_name]
+
+# database, or a DEF on the kit's and the block's LEFs
+if {[file extension $database] eq ".def"} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  if {$block_name eq "carnarvon"} {
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/fakeram7_64x28.lef
+    read_lef build/flow/lane/views/lane.lef
+  }
+  read_def $database
+} else {
+  read_db $database
+}
+set block [ord::get_db_block]
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# outline against DIE_AREA and CORE_AREA
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_found [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_found [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+foreach {name found} [list DIE_AREA $die_found CORE_AREA $core_found] {
+  set wanted [dict get $settings $name]
+  set same 1
+  foreach a $found b $wanted {
+    if {abs($a - $b) > 0.3} { set same 0 }
+  }
+  if {$same} { pass "$name $found" } else { miss "$name is $found, the flow sets $wanted" }
+}
+
+# utilization of the floorplan, where the outline is sized, and of the placed cells
+# cells and taps over the core less its macros
+proc utilization {block} {
+  set area 0.0
+  set core [$block getCoreArea]
+  set free [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set free [expr {$free - $size}]
+    } else {
+      set area [expr {$area + $size}]
+    }
+  }
+  return [expr {100.0 * $area / $free}]
+}
+set placed_utilization [utilization $block]
+set wanted [dict get $target utilization]
+if {$wanted ne "" && [file exists $floorplan] && [file extension $database] ne ".def"} {
+  set database_of_check [ord::get_db]
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan
+  set found [utilization [[$floorplan_db getChip] getBlock]]
+  if {abs($found - $wanted) <= 1.0} {
+    pass [format "floorplan utilization %.1f%% (target %.0f%%)" $found $wanted]
+  } else {
+    miss [format "floorplan utilization %.1f%%, the target is %.0f%%" $found $wanted]
+  }
+}
+if {$placed_utilization <= 70.0} {
+  pass [format "placed utilization %.1f%%" $placed_utilization]
+} else {
+  miss [format "placed utilization %.1f%% leaves too little room for the tree and routing" $placed_utilization]
+}
+
+# placement inside the core and clear of macro keep-outs
+set outside 0
+set in_keepout 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    set halo [$macro getHalo]
+    set left [$keepout xMin]
+    set bottom [$keepout yMin]
+    set right [$keepout xMax]
+    set top [$keepout yMax]
+    if {$halo ne "NULL"} {
+      set left [expr {$left - [$halo xMin]}]
+      set bottom [expr {$bottom - [$halo yMin]}]
+      set right [expr {$right + [$halo xMax]}]
+      set top [expr {$top + [$halo yMax]}]
+    }
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      incr in_keepout
+    }
+  }
+}
+if {$outside == 0} { pass "every cell inside the core" } else { miss "$outside cells outside the core" }
+if {$in_keepout == 0} { pass "no cell in a macro keep-out" } else { miss "$in_keepout cells in macro keep-outs" }
+
+# pin sides
+proc side_of {bterm die} {
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  dict for {side patterns} [dict get $target pins] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set found [side_of $bterm $die]
+        if {$found ne $side} {
+          incr wrong_side
+          if {$wrong_side <= 10} { miss "pin $name is on the $found edge, not the $side" }
+        }
+      }
+    }
+  }
+}
+if {$wrong_side == 0} { pass "pins on their edges" }
+
+# routing and supply layers
+set top_layer [[[$block getTech] findLayer [dict get $target top_layer]] getRoutingLevel]
+if {[dict get $settings MAX_ROUTING_LAYER] eq [dict get $target top_layer]} {
+  pass "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER]"
+} else {
+  miss "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], the plan's top signal layer is [dict get $target top_layer]"
+}
+set high_pins 0
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set supply_layers [$layer getName] 1
+      } elseif {[$layer getRoutingLevel] > $top_layer} {
+        incr high_pins
+      }
+    }
+  }
+}
+if {$high_pins == 0} { pass "no signal pin above [dict get $target top_layer]" } else { miss "$high_pins signal pins above [dict get $target top_layer]" }
+if {[dict exists $supply_layers [dict get $target supply_layer]]} {
+  pass "supply pins on [dict get $target supply_layer]"
+} else {
+  miss "no supply pin on [dict get $target supply_layer] (found [dict keys $supply_layers])"
+}
+
+# scan: every functional flop is an SDFH whose SE is scan_en; chains once stitched
+set wrapper_scopes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName] -> scope]} {
+    dict set wrapper_scopes $scope 1
+  }
+}
+set plain 0
+set scan 0
+set stitched 0
+set wrong_enable 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set synchronizer [expr {[regexp {^(.*)\.(stage1|stage2|q|retime1|retime2)(\\?\[[0-9]+\\?\])?\$} [$inst getName] -> scope]
+    && [dict exists $wrapper_scopes $scope]}]
+  if {[regexp {^DFFHQN} $master] && !$synchronizer} {
+    incr plain
+    if {$plain <= 5} { miss "[$inst getName] is a plain $master" }
+  }
+  if {[string match SDFH* $master]} {
+    incr scan
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      incr wrong_enable
+    }
+    if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+  }
+}
+if {$plain == 0} { pass "$scan scan flops, no plain functional flop" } else { miss "$plain functional flops are not scan flops" }
+if {$wrong_enable == 0} { pass "every SE is driven" } else { miss "$wrong_enable scan flops have no SE net" }
+if {$stitched == 0} {
+  puts "note chains are not stitched yet"
+} elseif {$stitched != $scan} {
+  miss "[expr {$scan - $stitched}] of $scan scan flops are left out of the chains"
+} else {
+  pass "every scan flop is on a chain"
+}
+
+if {$block_name eq "carnarvon"} {
+  source scripts/check_floorplan_top.tcl
+}
+
+puts "check_floorplan $block_name: $misses misses"
+if {$misses > 0} {
+  exit 1
+}

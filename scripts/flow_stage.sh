@@ -1,0 +1,132 @@
+#!/usr/bin/env bash
+# scripts/flow_stage.sh BLOCK STAGE
+set -euo pipefail
+
+# the whole script is read before it runs, so editing it never disturbs a run in progress
+main() {
+  block=$1
+  stage=$2
+  root=$(pwd)
+  out=$root/build/flow/$block
+  work=$root/build/flow/orfs
+  results=$work/results/asap7/$block/base
+  logs=$work/logs/asap7/$block/base
+  mkdir -p "$out"
+
+  # flops are swapped to SDFH after synthesis, so synthesis may not map to scan or DFFHQx4 cells
+  synth_dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+  place_dont_use="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
+  dont_use=$place_dont_use
+  if [ "$stage" = synth ]; then
+    dont_use=$synth_dont_use
+  fi
+
+  orfs=(make -C "$FLOW_HOME" --no-print-directory
+    "DESIGN_CONFIG=$root/flow/$block/config.mk"
+    "WORK_HOME=$work"
+    "PROJECT_ROOT=$root"
+    "NUM_CORES=${FLOW_THREADS:-8}"
+    "DONT_USE_CELLS=$dont_use")
+  # the lane's sizing settings, for runs ahead of the RTL's defaults
+  for setting in LANE_SOURCES WRITE_DEPTH; do
+    if [ "$block" = lane ] && [ -n "${!setting:-}" ]; then
+      orfs+=("$setting=${!setting}")
+    fi
+  done
+
+  # inputs of each stage, by content
+  inputs=("$root/flow/$block/config.mk" "$root/flow/common/settings.mk" "$root/constraints/$block/flow.sdc" "$root/constraints/$block/func.sdc")
+  previous=""
+  case $stage in
+    synth)
+      read -r -a sources <<< "$("${orfs[@]}" print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')"
+      inputs+=("${sources[@]}")
+      for hook in "$root"/flow/$block/synth*.tcl; do
+        if [ -f "$hook" ]; then
+          inputs+=("$hook")
+        fi
+      done
+      ;;
+    floorplan)
+      previous=synth
+      inputs+=("$root"/flow/$block/*.tcl "$root/flow/common/scan.tcl")
+      if [ "$block" = carnarvon ]; then
+        inputs+=("$root"/build/flow/lane/views/lane*)
+      fi
+      ;;
+    place)
+      previous=floorplan
+      inputs+=("$root/flow/common/global_place_report.tcl" "$root/flow/common/repair_report.tcl")
+      ;;
+    global)
+      previous=floorplan
+      inputs+=("$root/flow/common/global_place_report.tcl")
+      ;;
+    report)
+      previous=place
+      inputs+=("$root/flow/common/report.tcl")
+      ;;
+    views)
+      previous=place
+      inputs+=("$root/flow/common/views.tcl")
+      ;;
+    *)
+      echo "unknown stage $stage" >&2
+      exit 2
+      ;;
+  esac
+
+  stamp=$out/$stage.hash
+  {
+    echo "$block $stage"
+    if [ -n "$previous" ]; then
+      cat "$out/$previous.hash"
+    fi
+    printf '%s\n' "${orfs[@]:2}"
+    sha256sum "${inputs[@]}"
+  } | sha256sum | cut -d' ' -f1 > "$stamp.new"
+
+  if [ -f "$stamp" ] && cmp -s "$stamp" "$stamp.new"; then
+    echo "$block $stage: inputs unchanged, kept"
+    rm "$stamp.new"
+    exit 0
+  fi
+  rm -f "$stamp"
+
+  case $stage in
+    synth)
+      rm -f "$results/clock_period.txt"
+      "${orfs[@]}" do-yosys-canonicalize do-yosys do-1_synth
+      cp "$results/1_2_yosys.v" "$out/synth.v"
+      cp "$work/reports/asap7/$block/base/synth_stat.txt" "$out/synth_stat.txt"
+      ;;
+    floorplan)
+      "${orfs[@]}" do-floorplan
+      cp "$results/2_floorplan.odb" "$out/floorplan.odb"
+      ;;
+    global)
+      "${orfs[@]}" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+      cp "$results/3_3_place_gp.odb" "$out/global_placed.odb"
+      ;;
+    place)
+      "${orfs[@]}" do-place do-3_6_place_repair_timing
+      cp "$results/3_6_place_repair_timing.odb" "$out/placed.odb"
+      cp "$results/3_place.sdc" "$out/placed.sdc"
+      ;;
+    report)
+      "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/report.tcl" "REPORT_DIR=$out/reports" RUN_LOG_NAME_STEM=report run
+      ;;
+    views)
+      mkdir -p "$out/views"
+      for corner in slow typical fast; do
+        "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/views.tcl" "VIEW_CORNER=$corner" "VIEW_DIR=$out/views" \
+          "VIEW_SDC=$root/constraints/$block/func.sdc" "RUN_LOG_NAME_STEM=views_$corner" run
+      done
+      ;;
+  esac
+  mv "$stamp.new" "$stamp"
+  echo "$block $stage: done"
+}
+
+main "$@"
+exit

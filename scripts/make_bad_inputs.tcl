@@ -1,0 +1,31 @@
+# openroad -exit -no_splash scripts/make_bad_inputs.tcl, with GOOD_DB and BAD_DIR set
+# Writes damaged copies of a placed lane for the project's checks to fail on.
+set good $::env(GOOD_DB)
+set bad $::env(BAD_DIR)
+file mkdir $bad
+
+# a PHY pin moved to the north edge
+read_db $good
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set term [$block findBTerm phy_rd_valid]
+foreach pin [$term getBPins] {
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [$box xMin]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+}
+write_db $bad/pin_north.odb
+
+# one cell's supply pin left open
+set inst [lindex [$block getInsts] 0]
+foreach iterm [$inst getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+    $iterm disconnect
+    break
+  }
+}
+write_db $bad/supply_open.odb
