@@ -61,10 +61,10 @@ module cache
   localparam logic [1:0] SOURCE_REPLAY = 2'd1;
   localparam logic [1:0] SOURCE_ACK = 2'd2;
 
-  localparam logic [3:0] STATE_WAIT = 4'd0;
-  localparam logic [3:0] STATE_PIN = 4'd1;
-  localparam logic [3:0] STATE_VICTIM = 4'd4;
-  localparam logic [3:0] STATE_NEED_READ = 4'd6;
+  localparam logic [2:0] STATE_WAIT = 3'd0;
+  localparam logic [2:0] STATE_PIN = 3'd1;
+  localparam logic [2:0] STATE_VICTIM = 3'd4;
+  localparam logic [2:0] STATE_NEED_READ = 3'd6;
 
   typedef struct packed {
     logic        valid;
@@ -104,7 +104,7 @@ module cache
     logic        entry_new;
     logic        entry_behind;
     logic [4:0]  entry_index;
-    logic [3:0]  entry_state;
+    logic [2:0]  entry_state;
     logic        entry_owner;
     logic [1:0]  entry_kind;
     logic [1:0]  entry_way;
@@ -259,8 +259,8 @@ module cache
   logic [3:0]   group_acking;
   logic [3:0]   group_error;
   logic [3:0]   group_stale;
-  logic [7:0]   group_txn [4];
-  logic [27:0]  group_line [4];
+  wire  [7:0]   group_txn [4];
+  wire  [27:0]  group_line [4];
   logic [4:0]   group_remaining [4];
   logic         ack_valid;
   logic [1:0]   ack_group;
@@ -464,19 +464,19 @@ module cache
     end
   end
 
+  // only the valid bits take the reset
   always_ff @(posedge clock) begin
+    c0 <= c0_next;
+    c1 <= admit ? c0 : '0;
+    c2 <= c1;
+    if (link_reset_core) begin
+      c1.stale <= 1'b1;
+      c2.stale <= 1'b1;
+    end
     if (!rst_n) begin
       c0.valid <= 1'b0;
       c1.valid <= 1'b0;
       c2.valid <= 1'b0;
-    end else begin
-      c0 <= c0_next;
-      c1 <= admit ? c0 : '0;
-      c2 <= c1;
-      if (link_reset_core) begin
-        c1.stale <= 1'b1;
-        c2.stale <= 1'b1;
-      end
     end
   end
 
@@ -539,6 +539,7 @@ module cache
 
   cache_replace replace (
     .clock(clock),
+    .scan_en(scan_en),
     .read_set(c1.line[6:0]),
     .pinned(pinned),
     .present(present),
@@ -654,11 +655,18 @@ module cache
     outcome_next.release_seen = release_now;
   end
 
+  // the fields that act take the reset, the values they carry do not
   always_ff @(posedge clock) begin
+    outcome <= outcome_next;
     if (!rst_n) begin
-      outcome <= '0;
-    end else begin
-      outcome <= outcome_next;
+      outcome.entry_write <= 1'b0;
+      outcome.entry_free <= 1'b0;
+      outcome.given_back <= 1'b0;
+      outcome.replace_update <= 1'b0;
+      outcome.group_done <= 1'b0;
+      outcome.group_failed <= 1'b0;
+      outcome.group_acked <= 1'b0;
+      outcome.response_released <= 2'd0;
     end
   end
 
@@ -729,23 +737,28 @@ module cache
   end
 
   always_ff @(posedge clock) begin
+    c3 <= c3_next;
+    c4 <= c3;
+    c5 <= c4;
+    c6 <= c5;
+    if (link_reset_core) begin
+      c4.stale <= 1'b1;
+      c5.stale <= 1'b1;
+      c6.stale <= 1'b1;
+    end
     if (!rst_n) begin
       c3.valid <= 1'b0;
       c4.valid <= 1'b0;
       c5.valid <= 1'b0;
       c6.valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
       wb_alloc <= 1'b0;
       wb_release <= 1'b0;
     end else begin
-      c3 <= c3_next;
-      c4 <= c3;
-      c5 <= c4;
-      c6 <= c5;
-      if (link_reset_core) begin
-        c4.stale <= 1'b1;
-        c5.stale <= 1'b1;
-        c6.stale <= 1'b1;
-      end
       wb_alloc <= wb_alloc_next;
       wb_release <= wb_release_next;
     end
@@ -808,8 +821,6 @@ module cache
         group_acking[free_group] <= 1'b0;
         group_error[free_group] <= 1'b0;
         group_stale[free_group] <= request_stale || link_reset_core;
-        group_txn[free_group] <= request_txn;
-        group_line[free_group] <= request_line;
         group_remaining[free_group] <= {1'b0, request_count} + 5'd1;
       end
 
@@ -821,6 +832,28 @@ module cache
         group_valid[outcome.group] <= 1'b0;
       end
     end
+  end
+
+  // transaction and first line of each group, one clock gate per group
+  for (genvar group = 0; group < 4; group++) begin : group_fields
+    logic        field_clock;
+    logic [7:0]  txn;
+    logic [27:0] line;
+
+    clock_gate gate (
+      .clock(clock),
+      .enable(rst_n && group_grant && free_group == 2'(group)),
+      .test_enable(scan_en),
+      .gated_clock(field_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      txn <= request_txn;
+      line <= request_line;
+    end
+
+    assign group_txn[group] = txn;
+    assign group_line[group] = line;
   end
 
   // miss table
@@ -893,6 +926,7 @@ module cache
   cache_slots slots (
     .clock(clock),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd_latency(rd_latency),
     .admit_read(admit && c0.kind == KIND_READ),
     .admit_write(admit && c0.kind == KIND_WRITE),

@@ -14,7 +14,7 @@ module cache_misses (
   input  logic         write_new,
   input  logic         write_behind,
   input  logic [4:0]   write_index,
-  input  logic [3:0]   write_state,
+  input  logic [2:0]   write_state,
   input  logic         write_owner,
   input  logic [1:0]   write_kind,
   input  logic [27:0]  write_line,
@@ -73,19 +73,18 @@ module cache_misses (
   output logic [1:0]   arrival_way
 );
 
-  localparam logic [3:0] STATE_WAIT = 4'd0;
-  localparam logic [3:0] STATE_PIN = 4'd1;
-  localparam logic [3:0] STATE_READY = 4'd2;
-  localparam logic [3:0] STATE_REPLAY = 4'd3;
-  localparam logic [3:0] STATE_VICTIM = 4'd4;
-  localparam logic [3:0] STATE_EVICT = 4'd5;
-  localparam logic [3:0] STATE_NEED_READ = 4'd6;
-  localparam logic [3:0] STATE_QUEUED = 4'd7;
-  localparam logic [3:0] STATE_FLIGHT = 4'd8;
+  // An entry that is replaying, reading out its victim, queued or in flight waits for an event
+  // addressed to its index, and no pick reads it, so these four share one state.
+  localparam logic [2:0] STATE_WAIT = 3'd0;
+  localparam logic [2:0] STATE_PIN = 3'd1;
+  localparam logic [2:0] STATE_READY = 3'd2;
+  localparam logic [2:0] STATE_BUSY = 3'd3;
+  localparam logic [2:0] STATE_VICTIM = 3'd4;
+  localparam logic [2:0] STATE_NEED_READ = 3'd6;
   localparam logic [1:0] KIND_PREFETCH = 2'd2;
 
   logic [31:0] valid;
-  logic [3:0]  state [32];
+  logic [2:0]  state [32];
   logic [31:0] owner;
   wire  [1:0]  kind [32];
   wire  [27:0] line [32];
@@ -98,6 +97,7 @@ module cache_misses (
 
   logic [31:0] staying;
   logic [31:0] match;
+  logic [4:0]  match_index_next;
   logic [3:0]  pin_ways;
   logic [31:0] ready;
   logic [31:0] need_read;
@@ -121,6 +121,14 @@ module cache_misses (
   logic [4:0]  request_pick;
   wire  [31:0] entry_clock;
   logic [31:0] entry_write;
+  logic [31:0] replay_select;
+  logic [31:0] request_select;
+  logic [31:0] evict_select;
+  logic [31:0] arrival_select;
+  logic [31:0] done_select;
+  logic [27:0] request_line;
+  logic [1:0]  request_way;
+  logic [1:0]  done_kind;
 
   // Search for C2, one cycle ahead. A prefetch entry that completes in this cycle is left out,
   // since C2 would see neither it nor its release.
@@ -135,15 +143,18 @@ module cache_misses (
     end
   end
 
+  // A line has at most one tail entry, so the match is one-hot and its index an OR.
+  always_comb begin
+    match_index_next = '0;
+    for (int entry = 0; entry < 32; entry++) begin
+      match_index_next |= {5{match[entry]}} & entry[4:0];
+    end
+  end
+
   always_ff @(posedge clock) begin
     match_valid <= |match;
     pinned <= pin_ways;
-    match_index <= 5'd0;
-    for (int entry = 0; entry < 32; entry++) begin
-      if (match[entry]) begin
-        match_index <= entry[4:0];
-      end
-    end
+    match_index <= match_index_next;
   end
 
   // priority picks
@@ -228,8 +239,8 @@ module cache_misses (
       end
       if (!rd_req_valid || rd_req_ready) begin
         rd_req_fill <= request_pick;
-        rd_req_line <= line[request_pick];
-        rd_req_way <= way[request_pick];
+        rd_req_line <= request_line;
+        rd_req_way <= request_way;
       end
 
       evict_valid <= any_victim && !evict_take;
@@ -237,24 +248,54 @@ module cache_misses (
     end
   end
 
-  assign replay_kind = kind[replay_index];
-  assign replay_line = line[replay_index];
-  assign replay_txn = txn[replay_index];
-  assign replay_stale = stale[replay_index];
-  assign replay_error = error[replay_index];
-  assign replay_way = way[replay_index];
-  assign replay_owner = owner[replay_index];
   assign request_pick = rd_req_valid ? other_need : first_need;
 
-  assign evict_set = line[evict_index][6:0];
-  assign evict_way = way[evict_index];
-  assign evict_slot = link[evict_index];
+  // field reads, one-hot selects and an AND-OR per bit instead of a mux tree
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      replay_select[entry] = replay_index == entry[4:0];
+      request_select[entry] = request_pick == entry[4:0];
+      evict_select[entry] = evict_index == entry[4:0];
+      arrival_select[entry] = arrival_fill == entry[4:0];
+      done_select[entry] = done_index == entry[4:0];
+    end
+  end
 
-  assign arrival_set = line[arrival_fill][6:0];
-  assign arrival_way = way[arrival_fill];
+  always_comb begin
+    replay_kind = '0;
+    replay_line = '0;
+    replay_txn = '0;
+    replay_way = '0;
+    request_line = '0;
+    request_way = '0;
+    evict_set = '0;
+    evict_way = '0;
+    evict_slot = '0;
+    arrival_set = '0;
+    arrival_way = '0;
+    done_kind = '0;
+    done_group = '0;
+    for (int entry = 0; entry < 32; entry++) begin
+      replay_kind |= {2{replay_select[entry]}} & kind[entry];
+      replay_line |= {28{replay_select[entry]}} & line[entry];
+      replay_txn |= {8{replay_select[entry]}} & txn[entry];
+      replay_way |= {2{replay_select[entry]}} & way[entry];
+      request_line |= {28{request_select[entry]}} & line[entry];
+      request_way |= {2{request_select[entry]}} & way[entry];
+      evict_set |= {7{evict_select[entry]}} & line[entry][6:0];
+      evict_way |= {2{evict_select[entry]}} & way[entry];
+      evict_slot |= {6{evict_select[entry]}} & link[entry];
+      arrival_set |= {7{arrival_select[entry]}} & line[entry][6:0];
+      arrival_way |= {2{arrival_select[entry]}} & way[entry];
+      done_kind |= {2{done_select[entry]}} & kind[entry];
+      done_group |= {2{done_select[entry]}} & txn[entry][1:0];
+    end
+  end
 
-  assign done_prefetch = kind[done_index] == KIND_PREFETCH;
-  assign done_group = txn[done_index][1:0];
+  assign replay_stale = |(replay_select & stale);
+  assign replay_error = |(replay_select & error);
+  assign replay_owner = |(replay_select & owner);
+  assign done_prefetch = done_kind == KIND_PREFETCH;
   assign done_frees = done_valid && done_prefetch && !done_error;
 
   // owners that leave this cycle give their ways back
@@ -325,19 +366,19 @@ module cache_misses (
       end
 
       if (replay_take) begin
-        state[replay_index] <= STATE_REPLAY;
+        state[replay_index] <= STATE_BUSY;
       end
 
       if (rd_req_valid && rd_req_ready) begin
-        state[rd_req_fill] <= STATE_QUEUED;
+        state[rd_req_fill] <= STATE_BUSY;
       end
 
       if (issue_valid) begin
-        state[issue_fill] <= STATE_FLIGHT;
+        state[issue_fill] <= STATE_BUSY;
       end
 
       if (evict_take) begin
-        state[evict_index] <= STATE_EVICT;
+        state[evict_index] <= STATE_BUSY;
       end
 
       if (evict_finish) begin

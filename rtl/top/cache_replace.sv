@@ -1,5 +1,6 @@
 module cache_replace (
   input  logic        clock,
+  input  logic        scan_en,
 
   input  logic [6:0]  read_set,
 
@@ -14,24 +15,45 @@ module cache_replace (
 );
 
   // bit 0 picks the pair (0: ways 0 and 1), bit 1 the way in the low pair, bit 2 in the high pair
-  logic [2:0] tree [128];
+  wire  [2:0] tree [128];
+  logic [2:0] read_bits;
   logic [2:0] bits;
   logic [1:0] oldest;
   logic [3:0] open;
   logic [3:0] empty;
 
-  // any tree value is a legal state, so there is no reset
-  always_ff @(posedge clock) begin
-    bits <= tree[read_set];
-    if (update_valid) begin
-      if (update_way[1]) begin
-        tree[update_set][0] <= 1'b0;
-        tree[update_set][2] <= !update_way[0];
-      end else begin
-        tree[update_set][0] <= 1'b1;
-        tree[update_set][1] <= !update_way[0];
-      end
+  // one-hot read select, an AND-OR per bit instead of a mux tree
+  always_comb begin
+    read_bits = '0;
+    for (int set = 0; set < 128; set++) begin
+      read_bits |= {3{read_set == set[6:0]}} & tree[set];
     end
+  end
+
+  always_ff @(posedge clock) begin
+    bits <= read_bits;
+  end
+
+  // Tree bits of each set sit behind one clock gate. Any tree value is a legal state, so
+  // there is no reset.
+  for (genvar set = 0; set < 128; set++) begin : set_bits
+    logic       set_clock;
+    logic [2:0] node;
+
+    clock_gate gate (
+      .clock(clock),
+      .enable(update_valid && update_set == 7'(set)),
+      .test_enable(scan_en),
+      .gated_clock(set_clock)
+    );
+
+    always_ff @(posedge set_clock) begin
+      node[0] <= !update_way[1];
+      node[1] <= update_way[1] ? node[1] : !update_way[0];
+      node[2] <= update_way[1] ? !update_way[0] : node[2];
+    end
+
+    assign tree[set] = node;
   end
 
   assign oldest = bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};

@@ -1,6 +1,7 @@
 module cache_slots (
   input  logic         clock,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [5:0]   rd_latency,
 
   input  logic         admit_read,
@@ -39,10 +40,11 @@ module cache_slots (
   logic [63:0] write_busy;
   logic [7:0]  response_busy;
   logic [63:0] fill_valid;
-  logic [4:0]  fill_order [32];
+  wire  [4:0]  fill_order [32];
   logic [4:0]  issue_pointer;
   logic [4:0]  arrival_pointer;
 
+  logic [63:0] book_pair;
   logic [63:0] data_booked [4];
   logic [63:0] write_booked;
   logic [7:0]  response_booked;
@@ -66,6 +68,13 @@ module cache_slots (
   assign fill_word0 = latency_mark << 4;
   assign fill_word1 = latency_mark << 5;
 
+  // one decode of the booked pair for all four ways
+  always_comb begin
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      book_pair[cycle] = book_offset == 6'(cycle) || book_offset + 6'd1 == 6'(cycle);
+    end
+  end
+
   // bookings and releases of this cycle
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -81,8 +90,7 @@ module cache_slots (
         data_booked[way] = data_booked[way] | fill_word0 | fill_word1;
       end
       if (book_valid && book_way == way[1:0]) begin
-        data_booked[way][book_offset] = 1'b1;
-        data_booked[way][book_offset + 6'd1] = 1'b1;
+        data_booked[way] = data_booked[way] | book_pair;
       end
     end
 
@@ -138,10 +146,22 @@ module cache_slots (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (issue_valid) begin
-      fill_order[issue_pointer] <= issue_fill;
+  for (genvar position = 0; position < 32; position++) begin : order
+    logic       order_clock;
+    logic [4:0] fill;
+
+    clock_gate gate (
+      .clock(clock),
+      .enable(issue_valid && issue_pointer == 5'(position)),
+      .test_enable(scan_en),
+      .gated_clock(order_clock)
+    );
+
+    always_ff @(posedge order_clock) begin
+      fill <= issue_fill;
     end
+
+    assign fill_order[position] = fill;
   end
 
   // admission checks
@@ -191,6 +211,12 @@ module cache_slots (
   end
 
   assign arrival_valid = fill_valid[0];
-  assign arrival_fill = fill_order[arrival_pointer];
+  // one-hot read select, an AND-OR per bit instead of a mux tree
+  always_comb begin
+    arrival_fill = '0;
+    for (int position = 0; position < 32; position++) begin
+      arrival_fill |= {5{arrival_pointer == 5'(position)}} & fill_order[position];
+    end
+  end
 
 endmodule

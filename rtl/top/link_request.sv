@@ -38,6 +38,8 @@ module link_request (
   logic [3:0]   read_gray;
   logic [3:0]   write_gray_seen;
   logic         empty;
+  logic [DEPTH-1:0] read_select;
+  logic [128:0] head;
   logic         output_clock;
   logic [128:0] output_q;
 
@@ -121,8 +123,17 @@ module link_request (
     .gated_clock(output_clock)
   );
 
+  // one-hot read select, an AND-OR per bit instead of a mux tree
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_select[i] = read_pointer[2:0] == 3'(i);
+      head |= {129{read_select[i]}} & entry[i];
+    end
+  end
+
   always_ff @(posedge output_clock) begin
-    output_q <= entry[read_pointer[2:0]];
+    output_q <= head;
   end
 
   assign req_beat_valid = valid_q & core_rst_n;

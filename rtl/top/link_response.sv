@@ -46,7 +46,9 @@ module link_response (
   logic [3:0]   read_gray;
   logic [3:0]   write_gray_seen;
   logic [3:0]   write_seen;
-  logic [257:0] head;
+  logic [DEPTH-1:0] head_select;
+  logic [127:0] head_half;
+  logic [1:0]   head_flags;
   logic         output_clock;
   logic [127:0] output_q;
 
@@ -124,8 +126,19 @@ module link_response (
   assign position = consumed + {3'd0, entry_done};
   assign position_high = low_open & ~single_q;
 
-  // an entry is read only once its pointer has been synchronized
-  assign head = entry[position[2:0]];
+  // An entry is read only once its pointer has been synchronized. The half is chosen with
+  // the entry, so that each output bit is one AND-OR over sixteen halves.
+  always_comb begin
+    head_half = '0;
+    head_flags = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_select[i] = position[2:0] == 3'(i);
+      head_half |= {128{head_select[i] & ~position_high}} & entry[i][127:0];
+      head_half |= {128{head_select[i] & position_high}} & entry[i][255:128];
+      head_flags |= {2{head_select[i]}} & entry[i][257:256];
+    end
+  end
+
   assign available = emu_active & (position_high | (write_seen != position));
   assign load = available & (~valid_q | emu_rsp_ready);
 
@@ -154,9 +167,9 @@ module link_response (
   );
 
   always_ff @(posedge output_clock) begin
-    output_q <= position_high ? head[255:128] : head[127:0];
-    last_q <= head[257] & (position_high | head[256]);
-    single_q <= head[256];
+    output_q <= head_half;
+    last_q <= head_flags[1] & (position_high | head_flags[0]);
+    single_q <= head_flags[0];
   end
 
   assign emu_rsp_valid = valid_q & emu_rst_n;

@@ -43,6 +43,9 @@ module ring
   endfunction
 
   logic [8*BYTES-1:0] chain;
+  logic [8*BYTES-1:0] chain_next;
+  logic               chain_shift;
+  logic               chain_hold;
   logic [8*PARAM_BYTES-1:0] update_bytes;
   logic [8*PARAM_BYTES-1:0] default_bytes;
   params_t chain_params;
@@ -50,14 +53,19 @@ module ring
   assign update_bytes = to_bytes(update_params);
   assign default_bytes = to_bytes(PARAMS_DEFAULT);
 
-  // capture, else shift toward byte 41
+  // Capture, else shift toward byte 41. The three sources are exclusive, so each bit is one
+  // AND-OR.
+  assign chain_shift = ~ring_capture & ring_shift;
+  assign chain_hold = ~ring_capture & ~ring_shift;
+  assign chain_next = {8*BYTES{ring_capture}} & {status, update_bytes}
+      | {8*BYTES{chain_shift}} & {chain[8*BYTES-9:0], ring_din}
+      | {8*BYTES{chain_hold}} & chain;
+
   always_ff @(posedge ck_ring) begin
     if (!rst_n) begin
       chain <= {144'd0, default_bytes};
-    end else if (ring_capture) begin
-      chain <= {status, update_bytes};
-    end else if (ring_shift) begin
-      chain <= {chain[8*BYTES-9:0], ring_din};
+    end else begin
+      chain <= chain_next;
     end
   end
 

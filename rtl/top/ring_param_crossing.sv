@@ -40,6 +40,8 @@ module ring_param_crossing
   logic         held_clock;
   logic         params_clock;
   logic         status_clock;
+  logic         status_take;
+  logic         ring_status_clock;
 
   // parameter transfer, ring side
   assign start = (state == IDLE) & pending & ~acknowledge_seen;
@@ -123,16 +125,27 @@ module ring_param_crossing
   end
 
   // status loop, runs continuously
+  assign status_take = status_request & status_acknowledge_seen;
+
   always_ff @(posedge ck_ring) begin
     if (!ring_rst_n) begin
       status_request <= 1'b0;
-      ring_status <= '0;
-    end else if (status_request & status_acknowledge_seen) begin
+    end else if (status_take) begin
       status_request <= 1'b0;
-      ring_status <= status_held;
     end else if (!status_request & !status_acknowledge_seen) begin
       status_request <= 1'b1;
     end
+  end
+
+  clock_gate ring_status_gate (
+    .clock(ck_ring),
+    .enable(status_take | ~ring_rst_n),
+    .test_enable(scan_en),
+    .gated_clock(ring_status_clock)
+  );
+
+  always_ff @(posedge ring_status_clock) begin
+    ring_status <= ring_rst_n ? status_held : '0;
   end
 
   sync_cell #(.WIDTH(1)) status_request_sync (

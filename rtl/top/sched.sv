@@ -333,6 +333,7 @@ module sched
   sched_refresh refresh (
     .clock,
     .rst_n,
+    .scan_en,
     .phy_init_done,
     .ring_params,
     .ring_params_load,

@@ -57,6 +57,8 @@ module sched_bank (
   logic             bus_column;
   logic [8:0]       precharge_load;
   logic [8:0]       group_read_load;
+  logic [8:0]       bus_precharge_wait;
+  logic [8:0]       column_precharge;
 
   function automatic logic [8:0] count_down(input logic [8:0] value);
     count_down = value == 9'd0 ? 9'd0 : value - 9'd1;
@@ -83,6 +85,16 @@ module sched_bank (
   assign precharge_load = bus_rd ? load_rtp : load_wr;
   assign group_read_load = bus_wr ? load_wtr_l : load_ccd_l;
 
+  // A column command touches one bank, so one compare serves all sixteen.
+  always_comb begin
+    bus_precharge_wait = '0;
+    for (int bank = 0; bank < 16; bank++) begin
+      bus_precharge_wait |= {9{bus_bank_select[bank]}} & precharge_wait[bank];
+    end
+  end
+
+  assign column_precharge = larger(count_down(bus_precharge_wait), precharge_load);
+
   // Bank timers. An open bank counts tRCD from its activate, a closed one tRP from its
   // precharge, in the same timer.
   always_ff @(posedge clock) begin
@@ -102,7 +114,7 @@ module sched_bank (
         if (bus_act & bus_bank_select[bank]) begin
           precharge_wait[bank] <= load_ras;
         end else if (bus_column & bus_bank_select[bank]) begin
-          precharge_wait[bank] <= larger(count_down(precharge_wait[bank]), precharge_load);
+          precharge_wait[bank] <= column_precharge;
         end else begin
           precharge_wait[bank] <= count_down(precharge_wait[bank]);
         end

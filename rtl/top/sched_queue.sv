@@ -88,6 +88,7 @@ module sched_queue (
   logic [1:0]                head_open;
   logic [1:0]                head_row_match;
 
+  logic [ENTRIES-1:0][15:0]  entry_bank_select;
   logic [ENTRIES-1:0]        same_bank;
   logic [ENTRIES-1:0]        same_group;
   logic [ENTRIES-1:0]        row_match;
@@ -134,9 +135,15 @@ module sched_queue (
     line[0] = read_line;
     line[1] = write_line;
     for (int head = 0; head < 2; head++) begin
+      logic [16:0] row;
       bank[head] = {line[head][1:0], line[head][10:9]};
-      head_open[head] = bank_open[bank[head]];
-      head_row_match[head] = bank_row[bank[head]] == line[head][27:11];
+      head_open[head] = 1'b0;
+      row = '0;
+      for (int other = 0; other < 16; other++) begin
+        head_open[head] |= (bank[head] == 4'(other)) & bank_open[other];
+        row |= {17{bank[head] == 4'(other)}} & bank_row[other];
+      end
+      head_row_match[head] = row == line[head][27:11];
       if (bus_act & (bus_bank == bank[head])) begin
         head_open[head] = 1'b1;
         head_row_match[head] = bus_row == line[head][27:11];
@@ -181,6 +188,15 @@ module sched_queue (
     assign entry_row[index] = row;
     assign entry_column[index] = column;
     assign entry_tag[index] = tag;
+  end
+
+  // bank of each entry, one-hot, for the per-bank flags
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        entry_bank_select[index][bank] = entry_bank[index] == 4'(bank);
+      end
+    end
   end
 
   always_comb begin
@@ -252,9 +268,7 @@ module sched_queue (
   always_comb begin
     wanted = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (valid[index] & entry_hit[index]) begin
-        wanted[entry_bank[index]] = 1'b1;
-      end
+      wanted |= {16{valid[index] & entry_hit[index]}} & entry_bank_select[index];
     end
     if (room & read_pending & ~candidate_write) begin
       wanted[{read_line[1:0], read_line[10:9]}] = 1'b1;
@@ -277,11 +291,11 @@ module sched_queue (
       logic block_write;
       logic block_activate;
       logic block_precharge;
-      logic [3:0] bank;
+      logic bank_row_ok;
+      logic bank_precharge_ok;
       logic [1:0] group;
 
-      bank = entry_bank[index];
-      group = bank[3:2];
+      group = entry_bank[index][3:2];
       touched = (bus_act | bus_pre) & same_bank[index];
       block_read = bus_maintenance | touched | bus_wr | (bus_rd & same_group[index] & ccd_l_over2);
       block_write = bus_maintenance | touched | (bus_rd & rd_to_wr_over2) | (bus_wr & write_gap3)
@@ -290,17 +304,18 @@ module sched_queue (
                      | (bus_act & same_group[index] & rrd_l_over2);
       block_precharge = bus_maintenance | ((bus_act | bus_pre | bus_rd | bus_wr) & same_bank[index]);
 
+      bank_row_ok = |(entry_bank_select[index] & row_ok);
+      bank_precharge_ok = |(entry_bank_select[index] & precharge_ok & ~wanted);
       if (entry_write[index]) begin
-        column_ready[index] = valid[index] & entry_hit[index] & row_ok[bank] & group_write_ok[group]
+        column_ready[index] = valid[index] & entry_hit[index] & bank_row_ok & group_write_ok[group]
                             & write_ok & ~block_write;
       end else begin
-        column_ready[index] = valid[index] & entry_hit[index] & row_ok[bank] & group_read_ok[group]
+        column_ready[index] = valid[index] & entry_hit[index] & bank_row_ok & group_read_ok[group]
                             & read_ok & ~block_read & ~recovering;
       end
-      activate_ready[index] = valid[index] & ~entry_hit[index] & ~entry_miss[index] & row_ok[bank]
+      activate_ready[index] = valid[index] & ~entry_hit[index] & ~entry_miss[index] & bank_row_ok
                             & group_activate_ok[group] & activate_spacing_ok & window & ~block_activate;
-      precharge_ready[index] = valid[index] & entry_miss[index] & ~wanted[bank] & precharge_ok[bank]
-                             & ~block_precharge;
+      precharge_ready[index] = valid[index] & entry_miss[index] & bank_precharge_ok & ~block_precharge;
     end
   end
 

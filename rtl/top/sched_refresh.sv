@@ -3,6 +3,7 @@ module sched_refresh
 (
   input  logic       clock,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       phy_init_done,
   input  params_t    ring_params,
   input  logic       ring_params_load,
@@ -58,6 +59,7 @@ module sched_refresh
   logic [6:0]  quiet;
   logic        refresh_wanted;
   logic        leave_wait;
+  logic        params_clock;
 
   // refresh interval and debt
   assign tick = init_done & (interval >= params_active.t_refi - 16'd1);
@@ -217,12 +219,15 @@ module sched_refresh
   end
 
   // parameters in use, taken only while drained and held
-  always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      params_active <= PARAMS_DEFAULT;
-    end else if ((state == DRAIN) & (settle == 2'd3) & drained) begin
-      params_active <= ring_params;
-    end
+  clock_gate params_gate (
+    .clock,
+    .enable(~rst_n | ((state == DRAIN) & (settle == 2'd3) & drained)),
+    .test_enable(scan_en),
+    .gated_clock(params_clock)
+  );
+
+  always_ff @(posedge params_clock) begin
+    params_active <= rst_n ? ring_params : PARAMS_DEFAULT;
   end
 
 endmodule

@@ -61,8 +61,6 @@ module sched_write_table #(
   logic [5:0]                    newest_slot;
   logic                          newest_waits;
   logic [WRITE_DEPTH-1:0]        issuing;
-  logic [WRITE_DEPTH-1:0]        free_first;
-  logic [WRITE_DEPTH-1:0]        free_other;
   logic [5:0]                    free_first_slot;
   logic [5:0]                    free_other_slot;
 
@@ -109,6 +107,22 @@ module sched_write_table #(
       below = below | (below << step);
     end
     lowest = request & ~below;
+  endfunction
+
+  // lowest request as an index, by a tree of pairs
+  function automatic logic [5:0] first_index(input logic [WRITE_DEPTH-1:0] request);
+    logic [63:0]      found;
+    logic [63:0][5:0] index;
+    found = 64'(request);
+    index = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : index[2 * node + 1];
+        index[node][level] = ~found[2 * node];
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    end
+    first_index = found[0] ? index[0] : 6'd0;
   endfunction
 
   // One comparator bank serves the allocation in the cycle after wb_alloc and a waiting read
@@ -164,10 +178,8 @@ module sched_write_table #(
   end
 
   // free list
-  assign free_first = lowest(~busy);
-  assign free_other = lowest(~busy & ~(WRITE_DEPTH'(1) << wb_alloc_slot));
-  assign free_first_slot = encode(free_first);
-  assign free_other_slot = encode(free_other);
+  assign free_first_slot = first_index(~busy);
+  assign free_other_slot = first_index(~busy & ~(WRITE_DEPTH'(1) << wb_alloc_slot));
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
@@ -195,10 +207,22 @@ module sched_write_table #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (bus_wr) begin
-      release_slot[release_write] <= bus_slot;
+  for (genvar entry = 0; entry < RELEASE_ENTRIES; entry++) begin : release_entry
+    logic       entry_clock;
+    logic [5:0] slot;
+
+    clock_gate entry_gate (
+      .clock,
+      .enable(bus_wr & (release_write == 5'(entry))),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      slot <= bus_slot;
     end
+
+    assign release_slot[entry] = slot;
   end
 
   // Released in the cycle release_delay - 1 after the WR, free from release_delay on. A token
@@ -214,7 +238,13 @@ module sched_write_table #(
     end
   end
 
-  assign released_slot = release_slot[release_read];
+  // one-hot read select, an AND-OR per bit instead of a mux tree
+  always_comb begin
+    released_slot = '0;
+    for (int entry = 0; entry < RELEASE_ENTRIES; entry++) begin
+      released_slot |= {6{release_read == 5'(entry)}} & release_slot[entry];
+    end
+  end
 
   // table state
   always_ff @(posedge clock) begin
