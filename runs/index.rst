@@ -1,0 +1,115 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing is at the slow
+corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with
+ideal clocks, 5% OCV and 40 ps / 10 ps uncertainty, from placement parasitics.
+Slack figures are in ps. Overflow is the global router's total overflow, where
+the run reached global routing or reported it. No run has reached detailed
+routing yet, so there is no DRC count. The cell area is the placed standard-cell
+area without fill. A record follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 13 9 8 8 9 8 12 30
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - lane-synth-sweep
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`lane-synth-sweep`
+   * - lane-place-1
+     - lane
+     - placement
+     - +494.5
+     - 0
+     - 0.0
+     - 0
+     -
+     - 2,809 um2
+     - :doc:`lane-place`
+   * - lane-place-2
+     - lane
+     - placement
+     - +477.4
+     - 0
+     - +0.6
+     - 0
+     -
+     - 2,781 um2
+     - :doc:`lane-place`
+   * - carnarvon-synth-1
+     - carnarvon
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`carnarvon-size`
+   * - carnarvon-place-1
+     - carnarvon
+     - placement
+     - +21.7
+     - 0
+     - +0.1
+     - 8,173
+     -
+     -
+     - :doc:`carnarvon-place-1`
+   * - carnarvon-place-2
+     - carnarvon
+     - placement
+     - +228.2
+     - 0
+     - +0.5
+     - 8,173
+     -
+     -
+     - :doc:`carnarvon-place-1`
+   * - carnarvon-place-3
+     - carnarvon
+     - placement
+     - +170.0
+     - 0
+     - +0.5
+     - 0
+     -
+     - 10,103 um2
+     - :doc:`carnarvon-place-1`
+   * - carnarvon-area
+     - carnarvon
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`carnarvon-size`
+   * - mutants-1
+     - carnarvon
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants-1`
