@@ -148,12 +148,16 @@ module cache_front
       end
 
       // A link reset drops a write whose data is incomplete. A complete request stays and
-      // finishes with its stale flag set.
+      // finishes with its stale flag set. The line register is freed only if the dropped
+      // write had loaded beats into it: before its first beat the register may still hold
+      // an earlier write that waits for its replay.
       if (link_reset_core) begin
         parse <= PARSE_HEADER;
         if (held && !complete) begin
           held <= 1'b0;
-          line_busy <= 1'b0;
+          if (beat != 2'd0) begin
+            line_busy <= 1'b0;
+          end
         end else begin
           request_stale <= 1'b1;
         end

@@ -59,6 +59,7 @@ module sched_refresh
   logic [6:0]  quiet;
   logic        refresh_wanted;
   logic        leave_wait;
+  params_t     ring_clamped;
   logic        params_clock;
 
   // refresh interval and debt
@@ -218,6 +219,20 @@ module sched_refresh
     end
   end
 
+  // The lanes clamp their latencies, so the core takes the same values: read 2 to 47,
+  // write 3 to 31.
+  always_comb begin
+    ring_clamped = ring_params;
+    if (ring_params.rd_latency < 6'd2) begin
+      ring_clamped.rd_latency = 6'd2;
+    end else if (ring_params.rd_latency > 6'd47) begin
+      ring_clamped.rd_latency = 6'd47;
+    end
+    if (ring_params.wr_latency < 5'd3) begin
+      ring_clamped.wr_latency = 5'd3;
+    end
+  end
+
   // parameters in use, taken only while drained and held
   clock_gate params_gate (
     .clock,
@@ -227,7 +242,7 @@ module sched_refresh
   );
 
   always_ff @(posedge params_clock) begin
-    params_active <= rst_n ? ring_params : PARAMS_DEFAULT;
+    params_active <= rst_n ? ring_clamped : PARAMS_DEFAULT;
   end
 
 endmodule
