@@ -28,7 +28,7 @@ the pipeline model, which must then end with a counterexample.
      - The slot table covers 64 cycles, more than the 52 from an RD to its fill's
        last write at the longest latency.
      - ``test=latency`` (shortest and longest read latency), pipeline model fault 1
-     - open
+     - passes on RTL; model fault caught
    * - R2
      - Each prefetch line booked both data cycles in all four ways. In a row-hit
        stream some way is written in every cycle. Each line therefore waited for a
@@ -37,7 +37,7 @@ the pipeline model, which must then end with a counterexample.
      - A prefetch books no data cycles. A prefetch's dirty victim is read out in the
        next free pair of its own way, and the fill's RD follows that read.
      - ``test=workload`` (``FIGURE fill_cycles_per_line``)
-     - open
+     - passes: 2.000 cycles per line
    * - R3
      - A write miss to line 0x105 writes its tag in the cycle in which a read of
        0x105, admitted one cycle later, looks up the same tag macro. The read sees
@@ -48,7 +48,7 @@ the pipeline model, which must then end with a counterexample.
        at admission while the request in C2 has the same set parity, so that no
        lookup meets a tag write.
      - ``test=hazards``, pipeline model fault 2
-     - open
+     - passes on RTL; model fault caught
    * - R4
      - Resources needed after admission were not held. A fifth miss to one set
        found no free way, a refresh under load filled the miss table, a write miss
@@ -62,7 +62,7 @@ the pipeline model, which must then end with a counterexample.
        the miss table for a way or a queue entry. The drain marks follow the
        write-buffer depth.
      - ``test=storm``
-     - open
+     - passes on RTL
    * - R5
      - The kit's 256x128 model ORs a write into the old word, and a refilled set
        returns a mix of the old and new lines. The 64x28 macro has no model.
@@ -70,7 +70,7 @@ the pipeline model, which must then end with a counterexample.
      - Both macro wrappers use the project's own model with ordinary write
        behaviour, in RTL and gate simulation and in sign-off.
      - ``test=hazards`` on RTL and in gate simulation
-     - open
+     - passes on RTL; gate simulation not run
    * - R6
      - A ck_emu reset set the request FIFO's write pointer to 0 while the core
        side kept its read pointer. Several Gray bits changed at once, and the
@@ -82,7 +82,7 @@ the pipeline model, which must then end with a counterexample.
        ck_emu reset lose their responses. The held parameter copy has no reset.
      - ``test=resets`` (each reset alone in mid-traffic, and an access in the
        first cycle after it)
-     - open
+     - passes on RTL
    * - R7
      - A core reset just after REF, ACT or WR restarted the bank timers at zero,
        so the next PREA broke tRFC, tRAS or tWR. The refresh debt was lost, read
@@ -94,7 +94,7 @@ the pipeline model, which must then end with a counterexample.
        scan mode.
      - ``test=core_reset`` with the DIMM model's timing checks, four-state
        simulation after reset
-     - open
+     - passes on RTL; four-state simulation not run at the top
    * - R8
      - Lane 5's words for read n arrived one cycle after its delay slot fired. The
        error was raised, but the late words stayed in the deskew FIFO, and every
@@ -105,7 +105,7 @@ the pipeline model, which must then end with a counterexample.
        latencies and MRS are applied only when the scheduler is drained.
      - ``test=latency``, alignment run (random rck phases, arrivals over the
        whole spread)
-     - open
+     - passes on RTL and in the alignment run
    * - R9
      - The ck_core tree met its 100 ps skew but clocked the 26 command registers
        90 ps before the 304 write-port registers of the lanes. The command
@@ -116,7 +116,7 @@ the pipeline model, which must then end with a counterexample.
        match the lanes.
      - sign-off clock checks of both levels, insertion and skew script on flat
        timing
-     - open
+     - open: no clock tree yet
    * - R10
      - A hit behind a pending miss was answered first, and nothing in the
        response said which request it answered.
@@ -124,7 +124,7 @@ the pipeline model, which must then end with a counterexample.
      - Each request carries an 8-bit transaction number that its response returns.
        Requests to one line complete in arrival order.
      - ``test=hazards``
-     - open
+     - passes on RTL
    * - R11
      - About 9,700 flops and the hold buffers at the SRAM inputs may take the
        top's own logic 20 to 35% over its estimate of 19,000 cells.
@@ -132,7 +132,7 @@ the pipeline model, which must then end with a counterexample.
      - None before synthesis. The count is taken at the first synthesis against a
        ceiling of twice the estimate.
      - first synthesis report
-     - open
+     - missed: 52,587 cells without buffers, 2.8 times the estimate, under the sign-off bar of 57,000
    * - S1
      - A read of A chose way 2 of set 5, which held line V, but V's tag stayed
        valid until A's fill. A write to V in between hit way 2, was acknowledged,
@@ -143,7 +143,7 @@ the pipeline model, which must then end with a counterexample.
        the same cycle. Lookups search the miss table, and no request completes on
        the new line before its fill.
      - ``test=hazards``, pipeline model fault 3
-     - open
+     - passes on RTL; model fault caught
    * - S2
      - A write to A waited behind A's pending prefetch fill with its data only in
        the line register. A write to B was accepted next and overwrote it, and A's
@@ -152,7 +152,7 @@ the pipeline model, which must then end with a counterexample.
      - A waiting write keeps the line register, and no later write is taken into
        it until the waiting write has replayed.
      - ``test=hazards``, pipeline model fault 4
-     - open
+     - passes on RTL; model fault caught
    * - S3
      - A prefetch of A directly behind a write to uncached A booked no data cycles,
        looked up before the write's tag write, missed, and filled a second way
@@ -162,7 +162,7 @@ the pipeline model, which must then end with a counterexample.
        same set is in C1 or C2, so that its lookup sees that request's tag write
        and miss-table update.
      - ``test=hazards``, pipeline model fault 5
-     - open
+     - passes on RTL; model fault caught
    * - S4
      - An asynchronous reset that arrived just before an edge reached the ACT_n
        flop but not the CS_n flop, and the DIMM saw an MRS.
@@ -170,7 +170,7 @@ the pipeline model, which must then end with a counterexample.
      - In every domain the synchronized reset is retimed by two plain flops and
        used as a synchronous reset, and both its edges are timed.
      - ``test=core_reset`` (a reset in the cycle of an ACT), sign-off timing
-     - open
+     - passes on RTL; the reset timing is not signed off
    * - S5
      - Two ck_emu resets flipped an epoch bit back to its old value, and a read that
        waited behind a refresh answered a new read with the same transaction
@@ -179,4 +179,92 @@ the pipeline model, which must then end with a counterexample.
      - No epoch bit. Every request in the core is marked stale while the link is
        in reset, and a stale request's response is dropped.
      - ``test=resets``
+     - passes on RTL
+
+Review of the changes to the plan
+---------------------------------
+
+The implementation changed the plan in eight places: tags written at allocation,
+the meaning of fill_free, the lane latency ranges, the flush port, stale flags in
+place of the epoch bit, the drain before new parameters, the partial address
+compare in the write table, and the cell counts. These changes were reviewed in
+the same way, by reading the specification and working cases through it (no
+simulation). No fault was found in the fill_free timing or in the partial compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The ring accepts read latencies of 0 to 63 and write latencies of 0 to 31,
+       and the lanes clamp them to 2 to 47 and 3 to 31, but the core used the raw
+       values. At a read latency of 60 the fill fell off the 64-cycle slot table,
+       and at a write latency of 1 the scheduler timed tWTR and tWR two cycles
+       short.
+     - medium
+     - The scheduler clamps both latencies as it takes the parameters in use, so
+       the cache, the scheduler and the lanes work from the same values.
+     - scheduler unit bench; no bench run programs an out-of-range latency yet
+     - fixed in RTL, not tested
+   * - C2
+     - A write to A waits behind A's pending fill and holds the line register. The
+       header of a write to B is taken and its data refused. An emulator reset
+       then freed the line register, a new write to B loaded it, and the stale
+       write to A stored B's data in A.
+     - serious
+     - A link reset drops the incomplete write but frees the line register only if
+       that write had loaded beats into it.
+     - no directed run yet
+     - fixed in RTL, not tested
+   * - C3
+     - Requests waiting for a way of a fully pinned set are woken together and
+       served by miss-table index. Under a stream of single-line prefetches into
+       one set, the request in the highest entry can wait without bound, and the
+       retries hold up link requests at admission.
+     - medium
+     - Serve waiters oldest first for each set, or wake only the oldest waiter of
+       the set whose way was released.
+     - none
      - open
+   * - C4
+     - A waiter for a way can take the way that an owner's replay has just
+       released, so a request chained behind that owner misses and fetches the
+       line again. The data stays right.
+     - minor
+     - The interface says that a request behind a fill is answered from the cache
+       or, if the line was evicted meanwhile, after a second fetch.
+     - ``test=hazards`` (data only)
+     - documented
+   * - C5
+     - core_rd_flush moves the elastic buffer's Gray read pointer by several codes
+       in one cycle when the buffer holds words, so the rck side can take a mix of
+       bits for one cycle.
+     - minor
+     - The top flushes only after waiting out the latency and the spread, when the
+       buffer is empty or holds one word. The interface limits the flush to that
+       case.
+     - ``test=latency``
+     - documented
+   * - C6
+     - The interface said that no command is sent while a parameter update waits.
+       In the RTL admission stops at once, reads and a forced write drain go on,
+       and the update applies only when no write-buffer slot is reserved,
+       allocated or loaded.
+     - minor
+     - The interface states the three phases and the exact condition.
+     - ``test=random`` with DBI
+     - documented
+   * - C7
+     - The top's own logic is 52,587 cells without buffers, over the plan's
+       ceiling of twice the 19,000 estimate, and the level table still gave
+       19,000.
+     - minor
+     - The figure is recorded in the plan and the runs, and the miss is listed.
+     - first synthesis and the size reduction
+     - missed, listed

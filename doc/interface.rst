@@ -460,7 +460,10 @@ lane is still waiting for its delay slot to fire is dropped.
 ``core_rd_flush`` high for one cycle empties the deskew FIFO, moves the elastic
 buffer's read pointer to the synchronized write pointer, clears every token of the
 read delay slot and sets the count of expected words to zero. A read can be
-presented in the cycle after the flush.
+presented in the cycle after the flush. The flush may be given only while the
+elastic buffer holds at most one word, since the read pointer's Gray code would
+otherwise change in several bits at once. The top flushes only after waiting out
+the longest latency and the lane spread, when this holds.
 
 Write path
 ~~~~~~~~~~
@@ -797,8 +800,9 @@ order is correct and the testbench must accept each.
        data of an earlier write. A later write does not change the data that an
        earlier read returns.
    * - a request to a line whose fill is pending
-     - It waits behind the fill and replays after it as a hit. Several waiting
-       requests replay in arrival order.
+     - It waits behind the fill and replays after it. Several waiting requests
+       replay in arrival order. The replay is a hit unless the line was evicted
+       in between, in which case the line is fetched again.
    * - a write to a line whose fill is pending, or to a set whose four ways all
        await fills
      - It waits and keeps the line register of the request input. Later reads and
@@ -855,8 +859,9 @@ order is correct and the testbench must accept each.
        before any other command.
    * - a ring update against traffic
      - New latencies, DBI and CRC settings and an MRS take effect only at the
-       drained point described under `Register ring`_. The scheduler sends no new
-       command meanwhile, and traffic then proceeds.
+       drained point described under `Register ring`_. Admission stops while the
+       update waits, reads already queued and a forced write drain go on, and
+       traffic proceeds once the update has been applied.
 
 Register ring
 -------------
@@ -886,10 +891,13 @@ of the next, and each channel adds 42 bytes to the chain.
 An update is sent to the core by a request and acknowledge handshake. The values
 stay stable while the request is open, and the core has taken them 8 ck_ring cycles
 after ``ring_update``. An update made while an earlier one is still open is sent
-after it, with the values of the latest update. The core applies a new set of
-parameters only once it has no command in flight, every delay slot is empty and
-every loaded write-buffer slot has been sent. An
-MRS is sent then if mrs_request is 1, and the next command follows t_mod later.
+after it, with the values of the latest update. The update is applied in three phases. First, admission
+stops, no write-buffer slot may be reserved, and the write buffer drains whatever its
+watermark. Second, once no slot is reserved, allocated or loaded, the scheduler
+holds every command until none is in flight and every delay slot is empty. Third,
+it takes the new values, with the read latency clamped to 2 to 47 and the write
+latency to 3 to 31. An MRS is sent then, after PREA, if mrs_request is 1, and the
+next command follows t_mod later.
 
 The status registers are refreshed from the core continuously, by a handshake of
 their own. A capture made 16 ck_ring cycles after an event in the core shows it.

@@ -34,7 +34,7 @@ level handed to chip integration.
      - ck_core, rck
    * - carnarvon
      - 1
-     - 19,000 of its own, and 16 SRAM macros
+     - 19,000 of its own (56,721 after the size reduction), and 16 SRAM macros
      - ck_core, rck0 to rck7, ck_emu, ck_ring
 
 .. list-table::
@@ -706,7 +706,12 @@ lanes' port registers as the lane's timing view gives them.
 
 Clock gates (ICGx1) are used for the write-buffer slots, the elastic-buffer and
 deskew entries, the link FIFO entries and the wide pipeline registers (line,
-return and response registers), with their test enable on ``scan_en``.
+return and response registers), with their test enable on ``scan_en``. The top
+also gates storage that would otherwise need an enable multiplexer on every flop:
+each miss-table entry, the pseudo-LRU bits of each set, the fill-order and
+write-table release FIFOs, the prefetch groups, the parameters in use and the
+ring's status copy. The top has 346 clock gates and each lane 130, so the tree
+must balance many gated branches.
 
 Power grid
 ----------
