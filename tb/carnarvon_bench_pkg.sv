@@ -27,6 +27,7 @@ package carnarvon_bench_pkg;
   localparam int BURST_CYCLES = 2;
   localparam int PHY_READ_DELAY = 2;
   localparam int PHY_WRITE_DELAY = 2;
+  localparam int ISSUE_CYCLES = 2;
   localparam int LANE_SPREAD = 6;
   localparam int MAX_POSTPONED = 8;
   localparam int INIT_REFRESHES = 9;
@@ -44,7 +45,7 @@ package carnarvon_bench_pkg;
 
   // what the bench has asked of the design
   int refresh_interval = T_REFI;
-  int write_latency = 4;
+  int write_latency = CAS_WRITE_LATENCY - ISSUE_CYCLES - PHY_WRITE_DELAY;
   bit expect_mrs_pending = 0;
   logic [23:0] expected_mrs = '0;
 
@@ -80,6 +81,7 @@ package carnarvon_bench_pkg;
   int response_ready_percent = 100;
   int request_gap_percent = 0;
   bit link_busy = 0;
+  line_addr_t hold_data_line = '1;
   realtime prefetch_ack_times[$];
   int responses_seen = 0;
   int watch_line_reads = 0;

@@ -564,7 +564,7 @@ module carnarvon_tb;
     train();
     if ($test$plusargs("dbi")) begin
       set_mode(1, 1, 0, 3'd5, 17'h01800);
-      set_mode(1, 1, 1, 3'd2, 17'h01000);
+      set_mode(1, 1, 1, 3'd2, 17'h01028);
       check(dimm_read_dbi && dimm_write_dbi && dimm_write_crc, "DBI and CRC are not on in the DIMM");
     end
     for (int set = 0; set < 8; set++) begin
@@ -838,6 +838,52 @@ module carnarvon_tb;
     end
     wait_idle(40);
     check(model.answered_errors >= 7, "fewer than seven error responses to malformed requests");
+
+    // C1: read latency 60 and write latency 1, which the core takes as 47 and 3. The DIMM gets CWL 14
+    // in the same update, so its data and its tWTR and tWR follow W = 3.
+    ring_params[18] = 8'd60;
+    ring_params[19] = 8'd1;
+    set_mode(0, 0, 0, 3'd2, 17'h00020);
+    active_latency = 47;
+    check(write_latency == 3, $sformatf("c1: the DIMM takes W = %0d after CWL 14", write_latency));
+    ring_status();
+    dirty_evictions(0, 100, 1);
+    ring_params[18] = 8'(trained_latency);
+    ring_program();
+    active_latency = trained_latency;
+    dirty_evictions(4, 110, 0);
+    ring_params[19] = 8'd4;
+    set_mode(0, 0, 0, 3'd2, 17'h00028);
+    check(write_latency == 4, "c1: the DIMM does not take W = 4 back with CWL 16");
+    dirty_evictions(8, 120, 0);
+  endtask
+
+  // Dirty lines in four sets, evicted by reads of other lines, then read back at once, so that each
+  // write-back is sent just ahead of the RD of its own line. Spaced reads keep the deskew FIFO within
+  // what a read latency of 47 serves.
+  task automatic dirty_evictions(int first_set, int tag, bit spaced);
+    int writes_before;
+    writes_before = count_wr;
+    for (int set = first_set; set < first_set + 4; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        write_random(set_line(50 + set, tag + way));
+      end
+    end
+    wait_idle(40);
+    for (int set = first_set; set < first_set + 4; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        read(set_line(50 + set, tag + 4 + way));
+        throttle(spaced ? 0 : 4);
+        read(set_line(50 + set, tag + way));
+        throttle(spaced ? 0 : 4);
+        if (spaced) begin
+          core_cycles(12);
+        end
+      end
+    end
+    wait_idle(40);
+    check(count_wr - writes_before >= 16, $sformatf("c1: %0d write-backs for 16 evicted dirty lines",
+                                                    count_wr - writes_before));
   endtask
 
   // directed cases of the design review: R3, R5, R10, S1, S2, S3
@@ -1086,6 +1132,7 @@ module carnarvon_tb;
     core_cycles(1500);
     check(responses_seen - emu_responses == 1, $sformatf("%0d responses for transaction 17 after two emulator resets",
                                                          responses_seen - emu_responses));
+    emulator_reset_under_waiting_write();
     set_refresh(T_REFI);
 
     // core reset
@@ -1099,6 +1146,89 @@ module carnarvon_tb;
       read(pool[i]);
     end
     wait_idle(40);
+  endtask
+
+  // C2: write A waits behind A's fill and keeps the line register, the header of write B is taken
+  // with its data held back, then an emulator reset. A new write of B follows. A may hold its old
+  // data or the stale write's, never B's, and B holds the new write's data.
+  task automatic emulator_reset_under_waiting_write();
+    line_addr_t line_a;
+    line_addr_t line_b;
+    line_data_t data_a;
+    line_data_t old_a;
+    line_data_t data_b;
+    bit waiting_write;
+    int read_a;
+    response_record record;
+    int waited;
+    line_a = set_line(101, 620);
+    line_b = set_line(103, 621);
+    data_a = random_line();
+    data_b = random_line();
+    old_a = model.dram_read_value(line_a);
+    watch_line = line_a;
+    watch_line_reads = 0;
+    hold_data_line = line_b;
+    wait_command("REF", 3000);
+    prefetch(line_a, 1);
+    write(line_a, data_a);
+    write_random(line_b);
+
+    // the header of B has crossed the link and waits in the request input
+    waited = 0;
+    while (!(emulator.holding && emulator.current.item.line == line_b && emulator.beat_index == 1) &&
+           waited < 200) begin
+      @(posedge ck_emu);
+      waited++;
+    end
+    core_cycles(40);
+    waiting_write = 0;
+    foreach (model.outstanding[txn]) begin
+      if (model.outstanding[txn].opcode == OPCODE_WRITE && model.outstanding[txn].line == line_a) begin
+        waiting_write = 1;
+      end
+    end
+    check(waiting_write, "c2: the write of A is answered before the emulator reset");
+    check(watch_line_reads == 0, "c2: A was read from the DIMM before the emulator reset");
+
+    @(negedge ck_emu);
+    rst_emu_n = 1'b0;
+    repeat (6) @(negedge ck_emu);
+    rst_emu_n = 1'b1;
+    hold_data_line = '1;
+    write(line_b, data_b);
+
+    // the new write's header reaches the design while A's fill still waits
+    waited = 0;
+    while (!(emulator.holding && emulator.current.item.line == line_b && emulator.beat_index >= 1) &&
+           send_queue.size() + model.pending() > 0 && waited < 400) begin
+      @(posedge ck_emu);
+      waited++;
+    end
+    check(watch_line_reads == 0, "c2: A was read from the DIMM before the new write of B was taken");
+    wait_idle(20);
+    watch_line = '1;
+    recorded.delete();
+    record_responses = 1;
+    read(line_a);
+    read(line_b);
+    wait_idle(20);
+    record_responses = 0;
+
+    // the model checks both lines; the note says which value A kept
+    read_a = 0;
+    foreach (recorded[txn]) begin
+      foreach (recorded[txn].items[i]) begin
+        record = recorded[txn].items[i];
+        if (record.header[1:0] == OPCODE_READ && record.header[59:32] == line_a) begin
+          read_a++;
+          note($sformatf("c2: A reads %s", record.data === data_a ? "the stale write's data" :
+                         record.data === old_a ? "its old data" : "neither value"));
+        end
+      end
+    end
+    recorded.delete();
+    check(read_a == 1, $sformatf("c2: %0d read responses for A", read_a));
   endtask
 
   // R7 and S4: core reset just after REF, ACT and WR with reads outstanding, at the default latency

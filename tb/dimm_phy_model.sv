@@ -145,6 +145,20 @@ module dimm_phy_model
     return dimm_write_crc ? 1 : 0;
   endfunction
 
+  // write data ends at the DIMM W + 6 cycles after the WR, CWL + 2 at the assumed PHY
+  function automatic int write_end();
+    return ISSUE_CYCLES + write_latency + PHY_WRITE_DELAY + BURST_CYCLES + crc_extra();
+  endfunction
+
+  // CWL of mode register 2 in DRAM clocks, as the W that the PHY needs; odd clocks cannot be served
+  function automatic int write_latency_of(logic [2:0] code);
+    int clocks[8] = '{9, 10, 11, 12, 14, 16, 18, 20};
+    if (clocks[code] % 2 != 0) begin
+      fail($sformatf("DIMM: CWL of %0d clocks is not a whole core cycle", clocks[code]));
+    end
+    return clocks[code] / 2 - ISSUE_CYCLES - PHY_WRITE_DELAY;
+  endfunction
+
   // every command after any REF or MRS
   function automatic void common_rules(string command);
     rule(any_ref, T_RFC, "tRFC", command);
@@ -156,7 +170,7 @@ module dimm_phy_model
     if (bank_open[b]) begin
       rule(bank_act[b], T_RAS, "tRAS", command);
       rule(bank_rd[b], T_RTP, "tRTP", command);
-      rule(bank_wr[b], CAS_WRITE_LATENCY + BURST_CYCLES + T_WR + crc_extra(), "tWR", command);
+      rule(bank_wr[b], write_end() + T_WR, "tWR", command);
       bank_pre[b] = cycle;
     end
     bank_open[b] = 0;
@@ -337,8 +351,7 @@ module dimm_phy_model
               count_rd++;
               for (int other = 0; other < 4; other++) begin
                 rule(group_rd[other], other == g ? T_CCD_L : T_CCD_S, other == g ? "tCCD_L" : "tCCD_S", name);
-                rule(group_wr[other],
-                     CAS_WRITE_LATENCY + BURST_CYCLES + crc_extra() + (other == g ? T_WTR_L : T_WTR_S),
+                rule(group_wr[other], write_end() + (other == g ? T_WTR_L : T_WTR_S),
                      other == g ? "tWTR_L" : "tWTR_S", name);
               end
               group_rd[g] = cycle;
@@ -426,6 +439,7 @@ module dimm_phy_model
             end
             if ({phy_ca_bg[0], phy_ca_ba} == 3'd2) begin
               dimm_write_crc = phy_ca_addr[12];
+              write_latency = write_latency_of(phy_ca_addr[5:3]);
             end
             any_mrs = cycle;
           end

@@ -152,6 +152,10 @@ module emulator_agent
       end
     end
     link_busy = holding || send_queue.size() > 0;
+    if (holding && beat_index > 0 && current.item.opcode == OPCODE_WRITE &&
+        current.item.line == hold_data_line) begin
+      pause = 1;
+    end
     if (holding && !pause) begin
       emu_req_valid <= 1'b1;
       emu_req_data <= current.beats[beat_index][127:0];
