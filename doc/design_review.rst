@@ -210,8 +210,9 @@ simulation). No fault was found in the fill_free timing or in the partial compar
      - medium
      - The scheduler clamps both latencies as it takes the parameters in use, so
        the cache, the scheduler and the lanes work from the same values.
-     - scheduler unit bench; no bench run programs an out-of-range latency yet
-     - fixed in RTL, not tested
+     - ``test=latency`` (read latency 60 and write latency 1 through the ring,
+       with dirty evictions read back at once)
+     - fixed, passes
    * - C2
      - A write to A waits behind A's pending fill and holds the line register. The
        header of a write to B is taken and its data refused. An emulator reset
@@ -220,8 +221,9 @@ simulation). No fault was found in the fill_free timing or in the partial compar
      - serious
      - A link reset drops the incomplete write but frees the line register only if
        that write had loaded beats into it.
-     - no directed run yet
-     - fixed in RTL, not tested
+     - ``test=resets`` (a write held behind a fill, a write header without data,
+       an emulator reset, a new write)
+     - fixed, passes
    * - C3
      - Requests waiting for a way of a fully pinned set are woken together and
        served by miss-table index. Under a stream of single-line prefetches into

@@ -14,7 +14,7 @@ lane-views: lane-place
 	$(FLOW_STAGE) lane views
 
 .PHONY: carnarvon-synth carnarvon-floorplan carnarvon-place carnarvon-report
-carnarvon-synth:
+carnarvon-synth: lane-views
 	$(FLOW_STAGE) carnarvon synth
 carnarvon-floorplan: carnarvon-synth lane-views
 	$(FLOW_STAGE) carnarvon floorplan
@@ -42,8 +42,14 @@ lane-global: lane-floorplan
 	$(FLOW_STAGE) lane global
 ci-flow: lane-global
 	CHECK_DB=build/flow/lane/global_placed.odb openroad -exit -no_splash -threads 8 scripts/check_placed.tcl
-ci-early: lane-global carnarvon-synth
+ci-early: lane-global lane-views carnarvon-synth
 	scripts/signoff_verdict.sh signoff run signoff/lane.toml -j 8 --early build/flow/lane/global_placed.odb --out build/ci/early-lane
 	scripts/signoff_verdict.sh signoff run signoff/carnarvon.toml -j 8 --early build/flow/carnarvon/synth.v --out build/ci/early-carnarvon
 ci-check-floorplan: lane-global
 	BLOCK=lane CHECK_DB=build/flow/lane/global_placed.odb openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+
+# layout pictures for the documents
+.PHONY: images
+images: lane-place carnarvon-place
+	IMAGE_DB=build/flow/lane/placed.odb IMAGE_WIDTH=300 IMAGE_PNG=$(CURDIR)/doc/images/lane_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl
+	IMAGE_DB=build/flow/carnarvon/placed.odb IMAGE_WIDTH=700 IMAGE_PNG=$(CURDIR)/doc/images/carnarvon_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl

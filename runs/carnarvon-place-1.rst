@@ -56,3 +56,11 @@ in lane-place-2, since the flow connected supplies only at the floorplan. The
 placement hooks now run global_connect. carnarvon-place-3 was run on RTL that
 was being reduced in size at the time, so its figures are superseded by the
 run on the committed RTL.
+
+carnarvon-place-4 ran on commit 847da9a, with the top reduced in size and the
+placement hooks connecting supplies, and the lane of lane-place-3. Global
+placement ended at +165.7 ps and timing repair at +175.3 ps of setup slack,
+with +0.6 ps of hold at the fast corner. Synthesis gave 56,672 cells, 52,534
+without buffers and ties, and 14,937 flops. The placed database has no supply
+pin on no supply net. Its global-route figures were not read before this
+record was written.

@@ -32,7 +32,7 @@ area without fill. A record follows for each run that decided something.
      -
      -
      -
-     - :doc:`lane-synth-sweep`
+     - ``lane-synth-sweep.rst``
    * - lane-place-1
      - lane
      - placement
@@ -42,7 +42,7 @@ area without fill. A record follows for each run that decided something.
      - 0
      -
      - 2,809 um2
-     - :doc:`lane-place`
+     - ``lane-place.rst``
    * - lane-place-2
      - lane
      - placement
@@ -52,7 +52,7 @@ area without fill. A record follows for each run that decided something.
      - 0
      -
      - 2,781 um2
-     - :doc:`lane-place`
+     - ``lane-place.rst``
    * - carnarvon-synth-1
      - carnarvon
      - synthesis
@@ -62,7 +62,7 @@ area without fill. A record follows for each run that decided something.
      -
      -
      -
-     - :doc:`carnarvon-size`
+     - ``carnarvon-size.rst``
    * - carnarvon-place-1
      - carnarvon
      - placement
@@ -72,7 +72,7 @@ area without fill. A record follows for each run that decided something.
      - 8,173
      -
      -
-     - :doc:`carnarvon-place-1`
+     - ``carnarvon-place-1.rst``
    * - carnarvon-place-2
      - carnarvon
      - placement
@@ -82,7 +82,7 @@ area without fill. A record follows for each run that decided something.
      - 8,173
      -
      -
-     - :doc:`carnarvon-place-1`
+     - ``carnarvon-place-1.rst``
    * - carnarvon-place-3
      - carnarvon
      - placement
@@ -92,7 +92,27 @@ area without fill. A record follows for each run that decided something.
      - 0
      -
      - 10,103 um2
-     - :doc:`carnarvon-place-1`
+     - ``carnarvon-place-1.rst``
+   * - lane-place-3
+     - lane
+     - placement
+     - +477.4
+     - 0
+     - +0.6
+     - 0
+     -
+     - 2,781 um2
+     - ``lane-place.rst``
+   * - carnarvon-place-4
+     - carnarvon
+     - placement
+     - +175.3
+     - 0
+     - +0.6
+     -
+     -
+     - 62,210 um2 with lanes
+     - ``carnarvon-place-1.rst``
    * - carnarvon-area
      - carnarvon
      - synthesis
@@ -102,7 +122,7 @@ area without fill. A record follows for each run that decided something.
      -
      -
      -
-     - :doc:`carnarvon-size`
+     - ``carnarvon-size.rst``
    * - mutants-1
      - carnarvon
      - sign-off mutants
@@ -112,4 +132,4 @@ area without fill. A record follows for each run that decided something.
      -
      -
      -
-     - :doc:`mutants-1`
+     - ``mutants-1.rst``

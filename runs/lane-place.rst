@@ -34,6 +34,9 @@ the enable free and buffered, without a setup check at 800 MHz.
      - 12,303
      - 13.2%
 
+lane-place-3 reran the placement on commit 847da9a with the placement hooks
+connecting the supplies of new buffers, with the same figures as lane-place-2.
+
 Every register path of the lane has more than 470 ps of slack, so no RTL change
 was needed there. Global routing reported no overflow. Not run: clock tree,
 routing, scan stitching.

@@ -10,27 +10,27 @@ programmed latency and stream write data with DBI and write CRC. The top level
 (`carnarvon`) holds the cache, the scheduler, the link crossings and the register
 ring. The specification is in [doc/](doc/index.rst).
 
-![The top level after placement, lanes along the south edge](doc/images/carnarvon_placed.png)
+![The top level after placement (carnarvon-place-4): lanes along the south edge, data macros above them, tag macros in the centre](doc/images/carnarvon_placed.png)
 
 ## Status
 
 The RTL, the testbench, the protocol models, the constraints and the flow
 through placement are in place at full size. Nothing is routed yet and nothing
-is signed off. Figures below come from the runs named, on commit `FIGURES_COMMIT`
-unless the run's record says otherwise.
+is signed off. Figures below come from the runs named, on commit `847da9a`
+unless the run's record says otherwise. The placements lane-place-3 and carnarvon-place-4 ran on commit 847da9a; commit bdd9189 later changed two small pieces of the top's RTL (the latency clamp and the line register at a link reset), which are not in those placed netlists.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | bench `test=workload` |
 | cache hit, request register to response register | at most 7 cycles | 7, admission to the last word into the response crossing | cache unit bench, 963 of 963 hits |
 | lane data, deskew output to cache write | at most 5 cycles, same on every lane | 3, all eight lanes in one cycle | `make align`, 3 seeds, 544 fills each |
-| placed setup slack, lane, SS | WNS no worse than -62 ps | LANE_WNS | LANE_RUN |
-| placed setup slack, top, SS | WNS no worse than -62 ps | TOP_WNS | TOP_RUN |
-| lane cells | about 20,000 (ceiling 40,000) | LANE_CELLS | LANE_RUN |
-| top's own cells | about 19,000 (sign-off bar 57,000 without buffers) | TOP_CELLS | TOP_RUN |
+| placed setup slack, lane, SS (ideal clocks) | WNS no worse than -62 ps | +477.4 ps, TNS 0, hold +0.6 ps at FF | lane-place-3 |
+| placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +175.3 ps, TNS 0, hold +0.6 ps at FF | carnarvon-place-4 |
+| lane cells | about 20,000 (ceiling 40,000) | 12,303 placed, 5,580 scan flops, 130 clock gates | lane-place-3 |
+| top's own cells | about 19,000 (sign-off bar 57,000 without buffers and ties) | 56,672 synthesized, 52,534 without buffers and ties | carnarvon-place-4 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
-| lane utilization | 58% | 58.0% at the floorplan | LANE_RUN |
-| SLVT share | at most 28% of cells | lane LANE_SLVT, top TOP_SLVT | LANE_RUN, TOP_RUN |
+| lane utilization | 58% | 58.0% at the floorplan, 57.9% placed | lane-place-3 |
+| SLVT share | at most 28% of cells | lane 13.2% placed, top 13.6% at synthesis | lane-place-3, carnarvon-place-4 |
 | top channels | at most 12 um | 8 um between lanes, 12 um at the gap and the macro channels | floorplan scripts |
 | ck_core insertion and skew | 600 ps, 100 ps | not measured (no clock tree) | |
 | rck insertion and skew | 350 ps, 80 ps | not measured (no clock tree) | |
@@ -58,6 +58,11 @@ Open:
 - The core reset leaves one retimed flop driving every ck_core register's
   synchronous reset; synthesis merges per-unit copies, so a reset tree must
   be kept apart before the clock tree is built.
+- From the review of the changes to the plan (doc/design_review.rst): requests
+  waiting for a way of a fully pinned set are served by miss-table index, not
+  age, so one can wait without bound under a same-set prefetch stream (C3).
+- Not run yet: gate-level simulation (R5 on the netlist), the four-state
+  simulation at the top (R7), coverage, the scan shift simulation.
 
 ## Using the repository
 
