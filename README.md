@@ -16,13 +16,16 @@ ring. The specification is in [doc/](doc/index.rst).
 
 The RTL, the testbench, the protocol models, the constraints and the flow
 through placement are in place at full size. Nothing is routed yet and nothing
-is signed off. Figures below come from the runs named, on commit `847da9a`
-unless the run's record says otherwise. The placements lane-place-3 and carnarvon-place-4 ran on commit 847da9a; commit bdd9189 later changed two small pieces of the top's RTL (the latency clamp and the line register at a link reset), which are not in those placed netlists.
+is signed off. Figures below come from the runs named (runs/index.rst). The
+placements lane-place-3 and carnarvon-place-4 ran on commit 847da9a; commit
+bdd9189 later changed two small pieces of the top's RTL (the latency clamp and
+the line register at a link reset), which are not in those placed netlists.
+The bench figures are from commit 206c484.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | bench `test=workload` |
-| cache hit, request register to response register | at most 7 cycles | 7, admission to the last word into the response crossing | cache unit bench, 963 of 963 hits |
+| cache hit, request register to response register | at most 7 cycles | 7, admission to the last word into the response crossing | the cache's own unit bench during development (not in the repository), 963 of 963 hits |
 | lane data, deskew output to cache write | at most 5 cycles, same on every lane | 3, all eight lanes in one cycle | `make align`, 3 seeds, 544 fills each |
 | placed setup slack, lane, SS (ideal clocks) | WNS no worse than -62 ps | +477.4 ps, TNS 0, hold +0.6 ps at FF | lane-place-3 |
 | placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +175.3 ps, TNS 0, hold +0.6 ps at FF | carnarvon-place-4 |
