@@ -60,7 +60,9 @@ run on the committed RTL.
 carnarvon-place-4 ran on commit 847da9a, with the top reduced in size and the
 placement hooks connecting supplies, and the lane of lane-place-3. Global
 placement ended at +165.7 ps and timing repair at +175.3 ps of setup slack,
-with +0.6 ps of hold at the fast corner. Synthesis gave 56,672 cells, 52,534
-without buffers and ties, and 14,937 flops. The placed database has no supply
-pin on no supply net. Its global-route figures were not read before this
-record was written.
+with +0.6 ps of hold at the fast corner. The report stage on the placed
+database, with its own parasitics, gave +168.3 ps of setup slack, +0.1 ps of
+hold, 57,500 cells (8.5% SLVT, 346 clock gates) and no global-route overflow
+(10.1% of the routing resources used). Synthesis gave 56,672 cells, 52,534
+without buffers and ties, and 14,937 flops. No supply pin of the placed
+database is left on no supply net.

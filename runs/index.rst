@@ -106,12 +106,12 @@ area without fill. A record follows for each run that decided something.
    * - carnarvon-place-4
      - carnarvon
      - placement
-     - +175.3
+     - +168.3
      - 0
-     - +0.6
+     - +0.1
+     - 0
      -
-     -
-     - 62,210 um2 with lanes
+     - 9,849 um2
      - ``carnarvon-place-1.rst``
    * - carnarvon-area
      - carnarvon

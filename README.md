@@ -28,12 +28,12 @@ The bench figures are from commit 206c484.
 | cache hit, request register to response register | at most 7 cycles | 7, admission to the last word into the response crossing | the cache's own unit bench during development (not in the repository), 963 of 963 hits |
 | lane data, deskew output to cache write | at most 5 cycles, same on every lane | 3, all eight lanes in one cycle | `make align`, 3 seeds, 544 fills each |
 | placed setup slack, lane, SS (ideal clocks) | WNS no worse than -62 ps | +477.4 ps, TNS 0, hold +0.6 ps at FF | lane-place-3 |
-| placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +175.3 ps, TNS 0, hold +0.6 ps at FF | carnarvon-place-4 |
+| placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +168.3 ps, TNS 0, hold +0.1 ps at FF, no global-route overflow | carnarvon-place-4 |
 | lane cells | about 20,000 (ceiling 40,000) | 12,303 placed, 5,580 scan flops, 130 clock gates | lane-place-3 |
-| top's own cells | about 19,000 (sign-off bar 57,000 without buffers and ties) | 56,672 synthesized, 52,534 without buffers and ties | carnarvon-place-4 |
+| top's own cells | about 19,000 (sign-off bar 57,000 without buffers and ties) | 56,672 synthesized, 52,534 without buffers and ties; 57,500 placed | carnarvon-place-4 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | lane utilization | 58% | 58.0% at the floorplan, 57.9% placed | lane-place-3 |
-| SLVT share | at most 28% of cells | lane 13.2% placed, top 13.6% at synthesis | lane-place-3, carnarvon-place-4 |
+| SLVT share | at most 28% of cells | lane 13.2%, top 8.5%, placed | lane-place-3, carnarvon-place-4 |
 | top channels | at most 12 um | 8 um between lanes, 12 um at the gap and the macro channels | floorplan scripts |
 | ck_core insertion and skew | 600 ps, 100 ps | not measured (no clock tree) | |
 | rck insertion and skew | 350 ps, 80 ps | not measured (no clock tree) | |
