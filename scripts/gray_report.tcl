@@ -20,7 +20,8 @@ foreach file [glob rtl/lane/*.sv rtl/top/*.sv] {
 set buses {}
 dict for {name text} $modules {
   foreach {-> width sync ports} [regexp -all -inline {sync_cell\s*#\(\s*\.WIDTH\((\d+)\)\s*\)\s*(\w+)\s*\(([^;]*)\);} $text] {
-    if {[regexp {\.d\((\w*gray\w*)\)} $ports -> pointer]} {
+    if {[regexp {\.d\((\w*gray\w*|\{[^{}()]*gray[^{}()]*\})\)} $ports -> pointer]} {
+      set pointer [string map {" " "" "{" "" "}" ""} $pointer]
       lappend buses [list $name $sync $pointer $width]
     }
   }

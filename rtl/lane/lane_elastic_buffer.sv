@@ -19,13 +19,13 @@ module lane_elastic_buffer (
   logic [35:0] stored [ENTRIES];
   logic [4:0]  write_pointer;
   logic [4:0]  write_pointer_next;
-  logic [4:0]  write_gray;
+  logic [3:0]  write_gray;
   logic [4:0]  read_gray_sync;
   logic        full;
   logic        push;
   logic [4:0]  read_pointer;
   logic [4:0]  read_pointer_next;
-  logic [4:0]  read_gray;
+  logic [3:0]  read_gray;
   logic [4:0]  write_gray_sync;
   logic [4:0]  write_binary;
   logic [3:0]  settle;
@@ -37,17 +37,17 @@ module lane_elastic_buffer (
   // Strobe-to-core FIFO after "Design and implementation of DDR3 SDRAM controller based on
   // FPGA" (section 3.2), where each data channel moves its words into the controller clock
   // through a FIFO. A word that finds the buffer full is dropped, never written over.
-  assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+  assign full = {write_pointer[4], write_gray} == {~read_gray_sync[4:3], read_gray_sync[2:0]};
   assign push = capture_valid & ~full & rck_rst_n;
   assign write_pointer_next = write_pointer + {4'd0, push};
 
   always_ff @(posedge rck) begin
     if (!rck_rst_n) begin
       write_pointer <= 5'd0;
-      write_gray <= 5'd0;
+      write_gray <= 4'd0;
     end else begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_pointer_next[3:0] ^ write_pointer_next[4:1];
     end
   end
 
@@ -73,13 +73,13 @@ module lane_elastic_buffer (
   // pointer crossings
   sync_cell #(.WIDTH(5)) write_gray_crossing (
     .clock(ck_core),
-    .d(write_gray),
+    .d({write_pointer[4], write_gray}),
     .q(write_gray_sync)
   );
 
   sync_cell #(.WIDTH(5)) read_gray_crossing (
     .clock(rck),
-    .d(read_gray),
+    .d({read_pointer[4], read_gray}),
     .q(read_gray_sync)
   );
 
@@ -113,11 +113,11 @@ module lane_elastic_buffer (
   always_ff @(posedge ck_core) begin
     if (!rst_n) begin
       read_pointer <= 5'd0;
-      read_gray <= 5'd0;
+      read_gray <= 4'd0;
       pop_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_gray <= read_pointer_next[3:0] ^ read_pointer_next[4:1];
       pop_valid <= pop;
     end
   end

@@ -16,7 +16,7 @@ module lane_write_delay #(
 
   logic [STAGES:0] insert;
   logic [STAGES:1] token;
-  logic [5:0]      slot_number [STAGES:1];
+  logic [STAGES:1][5:0] slot_number;
   logic [4:0]      position;
   logic            head_load;
   logic [5:0]      head_slot;
