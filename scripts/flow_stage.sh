@@ -90,9 +90,7 @@ main() {
       previous=place
       inputs+=("$root"/flow/common/clock.mk "$root"/flow/common/cts_*.tcl)
       inputs+=($(ls "$root"/flow/$block/clock.mk "$root"/flow/$block/cts_*.tcl 2>/dev/null || true))
-      if [ "$block" = carnarvon ]; then
-        inputs+=("$root/flow/common/scan_reorder.tcl")
-      fi
+      inputs+=("$root/flow/common/scan_reorder.tcl")
       ;;
     grt)
       previous=cts
@@ -189,6 +187,10 @@ main() {
       cp "$results/6_final.gds" "$out/final.gds"
       ;;
     eco)
+      # the ECO starts from the finishing stage's database, not from an earlier ECO's
+      for kind in odb sdc v spef gds; do
+        cp "$out/final.$kind" "$results/6_final.$kind"
+      done
       "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
       "${orfs[@]}" do-6_report do-gds
       for kind in odb sdc v spef gds; do
