@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+source $::env(PROJECT_ROOT)/flow/common/cts_post.tcl
