@@ -181,9 +181,45 @@ foreach chain $chains {
     utl::error FLW 945 "the chain of scan_in\[$bit\] has flops on clocks {$domains}"
   }
 
+  # The leaf group nearest to the scan_out port is kept for the end of the chain, its flops
+  # taken farthest first, so that the last link to the port stays short.
+  lassign [scan_centre [$block findBTerm "scan_out\[$bit\]"]] out_x out_y
+  set last_leaf ""
+  set last_distance inf
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [scan_centre $inst] mx my
+      set sum_x [expr {$sum_x + $mx}]
+      set sum_y [expr {$sum_y + $my}]
+    }
+    set count [llength $members]
+    set distance [expr {abs($sum_x / $count - $out_x) + abs($sum_y / $count - $out_y)}]
+    if {$distance < $last_distance} {
+      set last_leaf $leaf
+      set last_distance $distance
+    }
+  }
+  set tail {}
+  foreach inst [dict get $groups $last_leaf] {
+    lassign [scan_centre $inst] mx my
+    lappend tail [list $inst [expr {abs($mx - $out_x) + abs($my - $out_y)}]]
+  }
+  set tail [lmap entry [lsort -real -decreasing -index 1 $tail] {lindex $entry 0}]
+
   set new_order {}
   lassign [scan_centre [$block findBTerm "scan_in\[$bit\]"]] x y
-  set remaining [lmap inst $order {list $inst {*}[scan_centre $inst] [[$inst findITerm CLK] getNet]}]
+  set remaining {}
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $last_leaf || [dict size $groups] == 1} {
+      lappend remaining [list $inst {*}[scan_centre $inst] $leaf]
+    }
+  }
+  if {[dict size $groups] == 1} {
+    set tail {}
+  }
   set leaf ""
   while {[llength $remaining]} {
     set candidates [lsearch -all -exact -index 3 $remaining $leaf]
@@ -196,6 +232,7 @@ foreach chain $chains {
     lappend new_order $inst
     set remaining [lreplace $remaining $next $next]
   }
+  lappend new_order {*}$tail
   lappend new_chains [list $bit $order $new_order [dict size $groups] $domains]
 }
 
