@@ -8,8 +8,9 @@ main() {
   block=$1
   stage=$2
   root=$(pwd)
-  out=$root/build/flow/$block
-  work=$root/build/flow/orfs
+  # FLOW_BUILD puts a trial beside the main build, FLOW_LANE_VIEWS gives it fixed lane views
+  out=$root/${FLOW_BUILD:-build/flow}/$block
+  work=$root/${FLOW_BUILD:-build/flow}/orfs
   results=$work/results/asap7/$block/base
   logs=$work/logs/asap7/$block/base
   mkdir -p "$out"
@@ -34,6 +35,7 @@ main() {
   case $stage in
     synth|floorplan|place|global|report) lane_views=$root/build/flow/lane/views_placed ;;
   esac
+  lane_views=${FLOW_LANE_VIEWS:-$lane_views}
   if [ "$block" = carnarvon ]; then
     orfs+=("LANE_VIEWS=$lane_views")
   fi

@@ -4,36 +4,8 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# SRAM clock pins onto the nearest leaf of the register tree of the net they came from
-proc tree_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
+# SRAM clock pins: each gets a buffer of its own beside its pin, fed from the net of the
+# register tree whose arrival suits it (below, once the tree can be timed)
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -42,27 +14,6 @@ proc pin_location {iterm} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   return [list $x $y]
-}
-
-foreach entry $::macro_clock_pins {
-  lassign $entry inst root_name
-  set pin [$inst findITerm clk]
-  lassign [pin_location $pin] x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf [tree_leaves [$block findNet $root_name]] {
-    lassign [pin_location [$leaf getFirstOutput]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 931 "no leaf of $root_name for [$inst getName]"
-  }
-  $pin connect $best
-  utl::info FLW 932 "[$inst getName] clocked from [$best getName], [expr {$best_distance / double($micron)}] um away"
 }
 
 # Lane trunk: a buffer in the command gap above the lanes feeds one buffer over each half,
@@ -101,5 +52,374 @@ foreach half {0 1} {
   }
 }
 utl::info FLW 933 "lane trunk from ck_core, [llength $lanes] lanes, buffers at y = [expr {$band_y / double($micron)}] um"
+
+# Balance against the registers. On the first tree the SRAMs, hung on the nearest leaf, came
+# 0 to 140 ps after the registers' median (and delayed that leaf's registers), the lanes'
+# registers 100 ps before it, and the registers themselves spread over 120 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+proc sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# every net of the ungated tree below a root net, with its driver: {net driver_iterm}
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend found [list $net $driver]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the median late arrival at the clock pins of the top's own registers on ck_core
+set arrivals {}
+foreach pin [all_registers -rise_clock ck_core -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || $master eq "lane" || [string match fakeram* $master]} {
+    continue
+  }
+  set arrival [late_arrival $pin]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+if {[llength $arrivals] < 100} {
+  utl::error FLW 934 "only [llength $arrivals] registers of ck_core are timed after the tree"
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+utl::info FLW 935 [format "ck_core registers: %d, arrival %.1f to %.1f ps, median %.1f ps" \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $median]
+
+# the tree net, of those driven within a radius, whose driver's arrival is nearest a goal
+proc nearest_arrival {nets x y radius goal} {
+  set best ""
+  set best_error inf
+  foreach entry $nets {
+    lassign $entry net driver arrival dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $radius} {
+      continue
+    }
+    if {abs($arrival - $goal) < $best_error} {
+      set best $entry
+      set best_error [expr {abs($arrival - $goal)}]
+    }
+  }
+  return $best
+}
+
+proc timed_tree_nets {root} {
+  set timed {}
+  foreach entry [tree_nets $root] {
+    lassign $entry net driver
+    # the lane trunk, the SRAM buffers and the delay buffers are what is being placed in
+    # time, never a source
+    if {[regexp {^(lane_trunk_|sram_clock_buffer_|clock_delay_buffer_)} [[$driver getInst] getName]]} {
+      continue
+    }
+    set pin [sta_pin $driver]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [pin_location $driver] dx dy
+    lappend timed [list $net $driver $arrival $dx $dy]
+  }
+  return $timed
+}
+
+set radius [expr {$::env(CLOCK_HANG_RADIUS) * $micron}]
+set move_radius [expr {$::env(CLOCK_MOVE_RADIUS) * $micron}]
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+# SRAMs: a buffer beside each pin, fed from a net of the register tree that brings the SRAM
+# in early, to be delayed below with the rest
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst root_name
+  if {$root_name ne [$port_net getName]} {
+    utl::error FLW 931 "[$inst getName] was clocked from $root_name, not from [$port_net getName]"
+  }
+  set pin [$inst findITerm clk]
+  lassign [pin_location $pin] x y
+  set choice [nearest_arrival [timed_tree_nets $port_net] $x $y $radius [expr {$median - $::env(SRAM_CLOCK_LEAD)}]]
+  if {$choice eq ""} {
+    utl::error FLW 931 "no ungated net of ck_core within $::env(CLOCK_HANG_RADIUS) um of [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
+  [$buffer findITerm A] connect [lindex $choice 0]
+  set output [odb::dbNet_create $block "sram_clock_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+
+# Units placed in time as a whole: each clock gate and each leaf buffer of the ungated tree,
+# each SRAM buffer, and the lane trunk. A unit whose sinks begin before the window ending at
+# the latest sinks gets delay buffers ahead of it, as far as its own latest sink allows. A
+# unit that ends after the window loses such buffers, or else moves to an earlier net nearby.
+# Such a move loads that net and delays its other loads, so each net takes one a pass.
+proc unit_sinks {inst} {
+  set sinks {}
+  set pending [list [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]]
+  while {[llength $pending]} {
+    set output [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [$load findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [$load findITerm GCLK]
+      } elseif {$master eq "lane"} {
+        lappend sinks [list $iterm $::env(LANE_CORE_LATENCY)]
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend sinks [list $iterm 0]
+      }
+    }
+  }
+  return $sinks
+}
+
+# earliest, mean and latest arrival over a unit's sinks
+proc unit_span {sinks} {
+  set values {}
+  foreach sink $sinks {
+    lassign $sink iterm offset
+    set arrival [late_arrival [sta_pin $iterm]]
+    if {$arrival ne ""} {
+      lappend values [expr {$arrival + $offset}]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+
+set units {}
+set unit_names [dict create]
+foreach net [concat [list $port_net] [lmap entry [tree_nets $port_net] {lindex $entry 0}]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $unit_names [$inst getName]]} {
+      continue
+    }
+    dict set unit_names [$inst getName] 1
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend units [list $inst $iterm $move_radius]
+    } elseif {[regexp {^(lane_trunk_root|sram_clock_buffer_)} [$inst getName]]} {
+      lappend units [list $inst $iterm $radius]
+    } elseif {[regexp {^(BUF|INV)} $master] && ![string match lane_trunk_* [$inst getName]]} {
+      # the tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set leaf 1
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend units [list $inst $iterm $move_radius]
+      }
+    }
+  }
+}
+set units [lmap unit $units {list {*}$unit [unit_sinks [lindex $unit 0]]}]
+
+# arrivals at every sink of ck_core, the lanes' registers counted through LANE_CORE_LATENCY
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock ck_core -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$master eq "lane"} {
+      if {[get_property $pin lib_pin_name] ne "ck_core"} {
+        continue
+      }
+      set arrival [expr {$arrival + $::env(LANE_CORE_LATENCY)}]
+    }
+    lappend arrivals $arrival
+  }
+  return [lsort -real $arrivals]
+}
+
+proc register_spread {label arrivals} {
+  set count [llength $arrivals]
+  utl::info FLW 937 [format "%s: %d sinks, %.1f ps to %.1f ps, 1%% at %.1f, 99%% at %.1f" $label $count \
+    [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {$count / 100}]] [lindex $arrivals [expr {$count - 1 - $count / 100}]]]
+}
+
+# hook scripts run inside a procedure, so the buffer count is global
+set ::clock_delay_index 0
+proc delay_unit {input count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  lassign [pin_location $input] x y
+  if {[$input getNet] eq "NULL"} {
+    utl::error FLW 929 "[[$input getInst] getName] lost its clock net"
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master "clock_delay_buffer_$::clock_delay_index"]
+    set net [odb::dbNet_create $block "clock_delay_$::clock_delay_index"]
+    $net setSigType CLOCK
+    incr ::clock_delay_index
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+  }
+}
+
+# takes out the delay buffers nearest a unit, where a pass overshot
+proc undelay_unit {input count} {
+  for {set step 0} {$step < $count} {incr step} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_buffer_* [[$driver getInst] getName]]} {
+      return $step
+    }
+    set buffer [$driver getInst]
+    set net [$input getNet]
+    $input connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return $count
+}
+
+estimate_parasitics -placement
+set arrivals [sink_arrivals]
+register_spread "ck_core before the units are placed in time" $arrivals
+set count [llength $arrivals]
+set late_edge [lindex $arrivals [expr {$count - 1 - $count / 200}]]
+set window_start [expr {$late_edge - $::env(CLOCK_WINDOW)}]
+set tolerance $::env(CLOCK_UNIT_TOLERANCE)
+set step_delay $::env(CLOCK_DELAY_ESTIMATE)
+for {set pass 1} {$pass <= $::env(CLOCK_UNIT_PASSES)} {incr pass} {
+  set timed [timed_tree_nets $port_net]
+  set taken [dict create]
+  set inserted 0
+  set delayed 0
+  set moved 0
+  set undone 0
+  foreach unit $units {
+    lassign $unit inst input unit_radius sinks
+    set span [unit_span $sinks]
+    if {$span eq ""} {
+      continue
+    }
+    lassign $span earliest mean latest
+    if {$latest > $late_edge + $tolerance} {
+      set excess [expr {int(ceil(($latest - $late_edge - $tolerance / 2.0) / $step_delay))}]
+      set removed [undelay_unit $input $excess]
+      if {$removed > 0} {
+        incr undone $removed
+        continue
+      }
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set now [late_arrival [sta_pin $driver]]
+      lassign [pin_location $input] x y
+      set own [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+      set choices {}
+      foreach candidate $timed {
+        lassign $candidate net
+        if {$net ne $own && $net ne [$input getNet] && ![dict exists $taken $net]} {
+          lappend choices $candidate
+        }
+      }
+      set goal [expr {$now - ($latest - $late_edge)}]
+      set choice [nearest_arrival $choices $x $y $unit_radius $goal]
+      if {$choice ne "" && [lindex $choice 2] < $now - $tolerance} {
+        $input connect [lindex $choice 0]
+        dict set taken [lindex $choice 0] 1
+        incr moved
+      }
+    } elseif {$earliest < $window_start - $tolerance} {
+      set shift [expr {min($late_edge - $latest, $window_start - $earliest)}]
+      set buffers [expr {int(round($shift / $step_delay))}]
+      if {$buffers * $step_delay > $late_edge - $latest + $tolerance / 2.0} {
+        incr buffers -1
+      }
+      if {$buffers >= 1} {
+        delay_unit $input $buffers
+        incr inserted $buffers
+        incr delayed
+      }
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 936 [format "pass %d: window %.1f to %.1f ps; %d buffers ahead of %d units, %d taken out, %d units moved earlier" \
+    $pass $window_start $late_edge $inserted $delayed $undone $moved]
+  register_spread "ck_core after pass $pass" [sink_arrivals]
+}
+
+foreach entry $::macro_clock_pins {
+  set inst [lindex $entry 0]
+  utl::info FLW 938 [format "%s clk at %.1f ps" [$inst getName] [late_arrival [sta_pin [$inst findITerm clk]]]]
+}
+foreach lane $lanes {
+  utl::info FLW 939 [format "%s ck_core at %.1f ps" [$lane getName] [late_arrival [sta_pin [$lane findITerm ck_core]]]]
+}
 
 source $::env(PROJECT_ROOT)/flow/common/cts_post.tcl
