@@ -416,16 +416,24 @@ module carnarvon_tb;
   // takes the new W and from then on expects write data W + 2 cycles after the WR. Each step
   // prefetches a line into a set of dirty lines, so that its fill returns at the step's read
   // latency and the victim's write-back leaves at the step's write latency, at the latest in the
-  // drain before the next update. The next update is shifted in while a step runs.
+  // drain before the next update. The next update is shifted in while a step runs. At W = 31 a
+  // second set of dirty lines is evicted in bulk (write_buffer_burst).
   task automatic latency_sweep();
     localparam int SETS = 8;
     logic [23:0] mrs;
     int read_latency;
     int write_next;
+    int writes_before;
     line_addr_t fetched[$];
     for (int set = 0; set < SETS; set++) begin
       for (int tag = 0; tag < 4; tag++) begin
         write_random(set_line(112 + set, 700 + tag));
+      end
+      throttle(2);
+    end
+    for (int set = 0; set < 16; set++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        write_random(set_line(set, 900 + tag));
       end
       throttle(2);
     end
@@ -450,6 +458,10 @@ module carnarvon_tb;
             fetched.push_back(set_line(112 + w % SETS, 700 + w));
             prefetch(fetched[$], 1);
           end
+          if (w == 32) begin
+            writes_before = count_wr;
+            write_buffer_burst();
+          end
         end
       join
       expected_mrs = mrs;
@@ -463,6 +475,8 @@ module carnarvon_tb;
       @(posedge ck_core);
     end
     check(!expect_mrs_pending && write_latency == 4, "the DIMM model did not take W = 4 back");
+    check(count_wr - writes_before >= 64, $sformatf("%0d WR at W = 31 for 64 evicted dirty lines",
+                                                    count_wr - writes_before));
     foreach (fetched[i]) begin
       read(fetched[i]);
     end
@@ -472,6 +486,20 @@ module carnarvon_tb;
       end
       throttle(2);
     end
+    wait_idle(40);
+  endtask
+
+  // Evicts the 64 dirty lines of sets 0 to 15, tags 900 to 903. With the step's own victim, the
+  // first 34 write-backs hold 35 slots, one below the drain mark. The other 30 are allocated
+  // together while the batch drains, so that the slots up to the last ones are taken, at the
+  // longest write latency and many with bit 4 of the slot number set.
+  task automatic write_buffer_burst();
+    prefetch(set_line(0, 904), 16);
+    prefetch(set_line(0, 905), 16);
+    prefetch(set_line(0, 906), 2);
+    wait_idle(40);
+    prefetch(set_line(2, 906), 14);
+    prefetch(set_line(0, 907), 16);
     wait_idle(40);
   endtask
 
