@@ -20,7 +20,7 @@ lane-final: lane-route
 	$(FLOW_STAGE) lane final
 lane-eco: lane-final
 	$(FLOW_STAGE) lane eco
-lane-views: lane-eco
+lane-views: lane-final
 	$(FLOW_STAGE) lane views
 lane-views-placed: lane-place
 	$(FLOW_STAGE) lane views_placed

@@ -3,14 +3,14 @@
 HANDOFF_DIR ?= build/handoff
 
 .PHONY: carnarvon-views handoff signoff
-carnarvon-views: carnarvon-eco
+carnarvon-views: carnarvon-final
 	$(FLOW_STAGE) carnarvon views
 
 # GDS, abstract, timing views by corner, netlist, parasitics and the constraints of both modes
 handoff: lane-views carnarvon-views
 	@for level in lane carnarvon; do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp build/flow/$$level/eco.gds build/flow/$$level/eco.v build/flow/$$level/eco.spef $(HANDOFF_DIR)/$$level/; \
+	  cp build/flow/$$level/final.gds build/flow/$$level/final.v build/flow/$$level/final.spef $(HANDOFF_DIR)/$$level/; \
 	  cp build/flow/$$level/views/$$level.lef build/flow/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
 	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF_DIR)/$$level/; \
 	done

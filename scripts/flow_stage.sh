@@ -111,7 +111,7 @@ main() {
       inputs+=("$root/flow/common/eco.tcl")
       ;;
     views)
-      previous=eco
+      previous=final
       inputs+=("$root/flow/common/views.tcl")
       ;;
     views_placed)
@@ -201,7 +201,7 @@ main() {
       ;;
     views|views_placed)
       # one session a corner, or every view gets the slow corner's clock to output
-      source=eco
+      source=final
       if [ "$stage" = views_placed ]; then
         source=placed
       fi
