@@ -10,6 +10,10 @@ overflow, where the run reached global routing or reported it. DRC is the
 detailed router's count. The cell area is the placed standard-cell area without
 fill. A record follows for each run that decided something.
 
+``signoff.csv`` holds the main figures of each level's last recorded whole
+sign-off run, which the record check compares with later runs. It is written
+by ``signoff run signoff/NAME.toml --record`` and committed as written.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 9 13 9 8 8 9 8 12 30
@@ -184,3 +188,33 @@ fill. A record follows for each run that decided something.
      -
      -
      - ``mutants-2.rst``
+   * - lane-route-2
+     - lane
+     - GDS, sign-off
+     - +337.8
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 3,051 um2 with taps
+     - ``lane-route-2.rst`` (commit c8266c9)
+   * - carnarvon-place-6
+     - carnarvon
+     - placement
+     - +40.4
+     - 0
+     - +0.2
+     -
+     -
+     -
+     - ``carnarvon-cts-3.rst`` (commit c8266c9)
+   * - carnarvon-cts-3
+     - carnarvon
+     - clock tree
+     - -97.3
+     - -146.3
+     - -1.9
+     -
+     -
+     -
+     - ``carnarvon-cts-3.rst`` (commit c8266c9)

@@ -10,82 +10,93 @@ programmed latency and stream write data with DBI and write CRC. The top level
 (`carnarvon`) holds the cache, the scheduler, the link crossings and the register
 ring. The specification is in [doc/](doc/index.rst).
 
-![The top level after placement (carnarvon-place-5): lanes along the south edge, data macros above them, tag macros in the centre](doc/images/carnarvon_placed.png)
+![The top level after placement (carnarvon-place-6): lanes along the south edge, data macros above them, tag macros in the centre](doc/images/carnarvon_placed.png)
 
 ## Status
 
 The RTL, the testbench, the protocol models, the constraints, scan insertion and
-the flow to GDS are in place at full size. The lane has been routed to GDS with
-scan chains, a clock tree and a first whole sign-off run. The top has been placed
-with stitched chains and has a first clock tree; it is not routed. Nothing is
-signed off. Figures below come from the runs named in
+the flow to GDS are in place at full size. The lane has been routed to GDS a
+second time, with its register names kept through synthesis, and its whole
+sign-off run now fails only on open items: three hold paths of a few ps and
+its two unbuffered scan outputs. The top has been placed again against the new
+lane and has a clock tree whose units are placed in time; its global routing
+was running at this commit, so it has no GDS or whole sign-off run yet.
+Nothing is signed off. Figures below come from the runs named in
 [runs/index.rst](runs/index.rst) and the commits given there.
 
-RTL freeze has not been declared: the top's clock tree and routing may still
-call for RTL changes.
+The RTL is frozen at commit 4573f3f, with the outlines of the lane at 55.08 by
+90.72 um and of the top at 520.02 by 225.18 um. Later changes are to the
+testbench, the flow and the documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | bench `test=workload` (commit 521cf6a) |
+| fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | bench `test=workload` (commit a2407da) |
 | cache hit, request register to response register | at most 7 cycles | 7, admission to the last word into the response crossing | the cache's own unit bench during development (not in the repository), 963 of 963 hits |
 | lane data, deskew output to cache write | at most 5 cycles, same on every lane | 3, all eight lanes in one cycle | `make align`, 3 seeds, 544 fills each |
-| routed setup slack, lane, SS, extracted | not negative | +349.4 ps (func) | lane-route-1, sign-off |
-| routed hold slack, lane, FF, extracted | not negative | -3.5 ps on 161 scan links before the ECO stage | lane-route-1, sign-off |
-| lane sign-off, whole run | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, rtl, crossings, record and a stale mutants row fail | lane-route-1 |
-| placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +48.0 ps, TNS 0, hold +0.1 ps at FF | carnarvon-place-5 |
-| top setup slack after its clock tree, SS (placement parasitics) | not negative | -180.8 ps, TNS -692 ps, after 7,713 hold buffers | carnarvon-cts-2 |
-| lane cells | about 20,000 (ceiling 40,000) | 11,713 in sign-off's count of the netlist; 5,580 scan flops | lane-route-1 |
-| top's own cells | about 19,000 (sign-off bar 57,000) | 57,619 synthesized, 58,461 placed | carnarvon-place-5 |
+| routed setup slack, lane, SS, extracted | not negative | +337.8 ps (func) | lane-route-2, sign-off |
+| routed hold slack, lane, FF, extracted | not negative | -3.1 ps on 3 scan links | lane-route-2, sign-off |
+| lane sign-off, whole run | SIGNOFF PASS | FAIL on its stale rtl and record rows; with the rows removed, rtl and record pass and slack and electrical stay open (a run of those four checks); 23 others pass | lane-route-2 |
+| placed setup slack, top, SS (ideal clocks) | WNS no worse than -62 ps | +40.4 ps, TNS 0, hold +0.2 ps at FF | carnarvon-place-6 |
+| top setup slack after its clock tree, SS (placement parasitics) | not negative | -97.3 ps, TNS -146.3 ps, at lane scan outputs, after 5,774 hold buffers | carnarvon-cts-3 |
+| lane cells | about 20,000 (ceiling 40,000) | 11,730 in sign-off's count of the netlist; 5,604 registers | lane-route-2 |
+| top's own cells | about 19,000 (sign-off bar 57,000) | 57,619 synthesized | carnarvon-place-6 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
-| lane utilization | 58% | 58.0% at the floorplan; 65% after the tree and hold buffers | lane-place-3, lane-route-1 |
-| SLVT share | at most 28% of cells | lane 11.6% routed, top 10.0% placed | lane-route-1 (`make slvt-report`), carnarvon-place-5 |
+| lane utilization | 58% | 58.0% at the floorplan; 63.6% routed | lane-place-3, lane-route-2 |
+| SLVT share | at most 28% of cells | lane 10.0% routed, top 10.0% placed | lane-route-2 (`make slvt-report`), carnarvon-place-5 |
 | top channels | at most 12 um | 8 um between lanes, 12 um at the gap and the macro channels | floorplan scripts |
-| ck_core insertion and skew | 600 ps, 100 ps | inside the lane 223.2 ps and 24.7 ps at SS (extracted); the top's tree 251 to 678 ps at SS (placement parasitics), far from the skew target | lane-route-1, carnarvon-cts-2 |
-| rck insertion and skew | 350 ps, 80 ps | 193.5 ps and 15.5 ps at SS, 109.3 and 6.2 ps at FF, from the lane pin, extracted | lane-route-1 (`make clock-report TIMING_TOP=lane`) |
-| Gray-bus skew and delay | 150 ps, 1.0 ns per bit | in the lane (same in all eight, both sides inside it): skew 38.0 ps, delay 121.4 ps at SS, extracted; the link crossings not yet | lane-route-1 (`make gray-report TIMING_TOP=lane`) |
-| static IR drop | 1% lane, 2% top, 3% in all | lane 0.27% (sign-off, 2.58 mW workload); top not routed | lane-route-1 |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | top 26 / 17, lane 26 / 18 | mutants-2 (commit 521cf6a) |
-| coverage, lines and branches | 90% | top 99.7% / 99.0%, lane 99.0% / 98.2% | sign-off coverage (commit 1a89aff bench) |
+| ck_core insertion and skew | 600 ps, 100 ps | inside the lane 224.7 ps and 25.5 ps at SS (extracted); over both levels 523.3 to 624.0 ps at SS after the top's tree, placement parasitics, lanes counted by their mean latency | lane-route-2, carnarvon-cts-3 |
+| rck insertion and skew | 350 ps, 80 ps | 191.9 ps and 19.6 ps at SS, 106.8 and 6.7 ps at FF, from the lane pin, extracted | lane-route-2 (`make clock-report TIMING_TOP=lane`) |
+| Gray-bus skew and delay | 150 ps, 1.0 ns per bit | in the lane (same in all eight): skew 80.6 ps, delay 174.5 ps at SS, extracted; the link crossings not yet | lane-route-2 (`make gray-report TIMING_TOP=lane`) |
+| static IR drop | 1% lane, 2% top, 3% in all | lane 0.22% (sign-off, 2.60 mW workload); top not routed | lane-route-2 |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | top 26 / 17, lane 27 / 20 | sign-off mutants, CI run on commit c8266c9 |
+| coverage, lines and branches | 90% | top 99.8% / 99.3%, lane 99.0% / 98.2% | sign-off coverage, CI run on commit c8266c9 |
 
-Closed: the specification and review table, the protocol models (now with the
-C3 queue and its fault), the reference model, the RTL of every unit, the
+Closed: the specification and review table, the protocol models (with the C3
+queue and its fault), the reference model, the RTL of every unit, the
 testbench with its nine runs and the alignment run, the four-state simulation
 (`make fourstate`), the mutants at both levels, coverage, constraints for both
-modes, floorplans and power grids, scan chains stitched by location (the
-lane's shift through every chain in CI, the top's on trial databases),
-placement of both levels, the lane's clock tree, routing and GDS.
+modes, floorplans and power grids, scan chains stitched by location and
+reordered by clock leaf at both levels (the lane's shift through every chain
+in CI, the top's on trial databases), placement of both levels, the lane's
+clock tree, routing, GDS and views, and RTL freeze.
 
 Open:
 
-- The top's clock tree: gated and ungated branches stand apart by up to 375 ps
-  on a trial placement, far from the 100 ps skew target, and its hold repair
-  took 7,713 buffers and left setup at -180.8 ps. The top is not routed, so it
-  has no GDS, extraction or whole sign-off run yet
-  ([runs/carnarvon-cts-1.rst](runs/carnarvon-cts-1.rst)).
-- The lane's first whole sign-off run failed slack (hold misses of up to 3.5 ps
-  on 161 scan links at FF), electrical (the two scan outputs without a port
-  buffer), rtl (242 registers whose next states differ from the RTL, with
-  names unpaired; synthesis appears to re-encode or merge them, not yet
-  diagnosed) and record (no row in runs/signoff.csv yet). The ECO stage
-  (`flow/common/eco.tcl`) answers the first two; its run had not finished
-  routing at this commit. Each miss stands in signoff/pending.
-- Flat timing across the hierarchy, and the clock and Gray-bus reports of the
-  top, have not run on extracted parasitics, since the top is not routed; the
-  lane's reports ran on the routed lane alone.
-- The bench's runs take 44 s together, over the 40 s the bench check advises.
+- The top is not routed: global routing of carnarvon-cts-3 was running at this
+  commit. So the top has no GDS, extraction or whole sign-off run, and flat
+  timing, the clock and Gray-bus reports across the hierarchy and the top's
+  scan shift on its final netlist have not run (signoff/pending).
+- After the top's tree its sinks span 523.3 to 624.0 ps at SS from placement
+  parasitics: 100.7 ps of skew against 100, and 24 ps over the 600 ps
+  insertion limit. The registers' own tree reaches 622 ps before any unit is
+  placed in time, so the latency has to come down in the tree builder's
+  balancing of gated against ungated branches ([runs/carnarvon-cts-3.rst](runs/carnarvon-cts-3.rst)).
+- The top's worst setup paths after its tree, up to 97.3 ps short, end at the
+  west-edge scan outputs of the lanes' rck chains, which leave the lanes'
+  unbuffered `scan_out[1]` pins and cross the die.
+- The ECO stage (`make lane-eco`) stops in detailed routing with DRT-1231 on
+  the lane, on a pin away from its new cells, so the lane's two scan outputs
+  stay unbuffered (sign-off electrical) and three scan links miss hold by up to
+  3.1 ps at FF ([runs/lane-route-2.rst](runs/lane-route-2.rst)). The views,
+  hand-off and sign-off read the finishing stage's database meanwhile.
+- Detailed routing of the lane takes about 100 minutes on eight threads from
+  over 6,000 violations in its first pass; its placement density is uneven
+  (a nearly empty strip on the west side).
+- The bench's runs take 36 to 45 s together, around the 40 s the bench check
+  advises, depending on the machine's load.
 - The pipeline model's default size took 342 s under heavy machine load, over
   `make model`'s 300 s limit; the same states took 285 s before the C3 queue.
 - The bench case for C3 passes on the RTL before the fix too; only the model's
   fault 7 shows that fault.
-- The top's reordered scan chains end wherever their last clock leaf lies, so
-  the worst setup paths after the tree end at scan outputs, up to 180.8 ps
-  short of their func-mode budget.
 - The core reset still fans out from one retimed flop (synthesis merges the
   per-unit copies).
 - The lane is 11,700 cells against its 20,000 estimate at the largest accepted
   write-buffer depth, and the top's own logic is three times its 19,000
   estimate, just over the 57,000 sign-off bar before buffers and ties are taken
   out ([runs/carnarvon-size.rst](runs/carnarvon-size.rst)).
+- Mutants that the bench cannot reach: the lane's rck reset synchronizer
+  stages and the elastic buffer's drain term (not visible at the ports), and
+  four of the top's.
 
 ## Using the repository
 
@@ -100,7 +111,8 @@ OpenROAD and OpenSTA (`sta`), Yosys with read_slang, Verilator 5, Icarus Verilog
 | `make align` | the lane alignment run with random rck phases |
 | `make model` | the two Murphi protocol models and their fault variants (about 15 minutes) |
 | `make lane-place`, `make carnarvon-place` | synthesis, floorplan and placement of each level |
-| `make lane-eco`, `make carnarvon-eco` | each level through its clock tree, routing, GDS and the ECO stage |
+| `make lane-final`, `make carnarvon-final` | each level through its clock tree, routing and GDS |
+| `make lane-eco`, `make carnarvon-eco` | the ECO stage on the routed database (port buffers, hold repair against the extracted parasitics); set aside, see Open |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
 | `make scan-shift`, `make fourstate` | the scan shift simulation of every chain, and the four-state simulation of the top |
