@@ -63,9 +63,12 @@ clock tree, routing, GDS and views, and RTL freeze.
 Open:
 
 - The top is not routed: global routing of carnarvon-cts-3 was running at this
-  commit. So the top has no GDS, extraction or whole sign-off run, and flat
-  timing, the clock and Gray-bus reports across the hierarchy and the top's
-  scan shift on its final netlist have not run (signoff/pending).
+  commit, its repair starting from 2,430 hold endpoints (the worst a scan link
+  at -154 ps, far more than the tree stage's estimate showed) and 110 ps of
+  setup at `scan_out[15]`. So the top has no GDS, extraction or whole sign-off
+  run, and flat timing, the clock and Gray-bus reports across the hierarchy
+  and the top's scan shift on its final netlist have not run
+  (signoff/pending).
 - After the top's tree its sinks span 523.3 to 624.0 ps at SS from placement
   parasitics: 100.7 ps of skew against 100, and 24 ps over the 600 ps
   insertion limit. The registers' own tree reaches 622 ps before any unit is
