@@ -65,10 +65,14 @@ Open:
 - The top is not routed: global routing of carnarvon-cts-3 was running at this
   commit, its repair starting from 2,430 hold endpoints (the worst a scan link
   at -154 ps, far more than the tree stage's estimate showed) and 110 ps of
-  setup at `scan_out[15]`. So the top has no GDS, extraction or whole sign-off
-  run, and flat timing, the clock and Gray-bus reports across the hierarchy
-  and the top's scan shift on its final netlist have not run
-  (signoff/pending).
+  setup at `scan_out[15]`. The same link keeps 15 ps of hold on placement
+  parasitics. Global routing had put most of the clock wire on M2 to M4 (on
+  the previous tree, 5,200 of 33,700 um of ck_core guides lay on M5 and above)
+  while the tree was built for M5, so the top's clock nets are now held to M5
+  to M7 in global routing; that setting has not run yet. So the top has no GDS,
+  extraction or whole sign-off run, and flat timing, the clock and Gray-bus
+  reports across the hierarchy and the top's scan shift on its final netlist
+  have not run (signoff/pending).
 - After the top's tree its sinks span 523.3 to 624.0 ps at SS from placement
   parasitics: 100.7 ps of skew against 100, and 24 ps over the 600 ps
   insertion limit. The registers' own tree reaches 622 ps before any unit is
