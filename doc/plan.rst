@@ -704,10 +704,13 @@ Clock trees
 
 The ck_core root is the south-edge port in the command gap. A trunk runs east and
 west in the band above the lanes and feeds each lane's ck_core pin on its north
-edge, the macro groups and the top logic. The top tree is balanced against the
-lanes' own insertion as their timing view gives it, and the SRAM clock pins are
-joined to the register tree after it is built. Each rck enters its lane on the south
-edge.
+edge, the macro groups and the top logic. The SRAM clock pins are joined to the
+register tree after it is built, each through a buffer of its own. The top's
+clock units (clock gates, ungated leaf buffers, SRAM buffers and the lane trunk)
+are then placed in time against the registers, with delay buffers ahead of the
+early ones, the lanes counted with their own mean insertion. The top's clock
+nets are routed on M5 to M7, as the tree is built for. Each rck enters its lane
+on the south edge.
 
 The PHY port registers are the lanes' capture registers on rck, the lanes'
 write-port registers on ck_core and the top's command registers on ck_core. The 26
@@ -751,8 +754,9 @@ chains are brought to top ports. ASAP7's scan flop has only an inverted output a
 no reset. Chains can therefore invert, and all reset logic is synchronous. The
 chains are stitched by location by the project's own script after global
 placement, and reordered once the clock tree is built so that the flops of each
-clock leaf follow each other. A scan link between two leaves is a hold path that
-misses by the skew between them, so the reorder keeps such links few.
+clock leaf follow each other, the leaf nearest the scan output closing the
+chain. A scan link between two leaves is a hold path that misses by the skew
+between them, so the reorder keeps such links few.
 
 .. list-table::
    :header-rows: 1
