@@ -52,6 +52,16 @@ main() {
     orfs+=("LANE_VIEWS=$lane_views")
   fi
 
+  # The top's detailed route stops after the router's first pass (iteration 0), which took 74
+  # minutes on 14 threads and left 29,929 violations (carnarvon-route-3); every pass after it
+  # takes about as long, so a route to the router's end does not fit a working session with
+  # the top's fill, GDS and sign-off after it. The first full pass to GDS is therefore dirty
+  # by this cap, and its violations are counted in the records. ROUTE_END_ITERATION sets
+  # another last pass; it is among the route stage's inputs.
+  if [ "$block" = carnarvon ] && [ "$stage" = route ]; then
+    orfs+=("DETAILED_ROUTE_END_ITERATION=${ROUTE_END_ITERATION:-0}")
+  fi
+
   # the lane's sizing settings, for runs ahead of the RTL's defaults
   for setting in LANE_SOURCES WRITE_DEPTH; do
     if [ "$block" = lane ] && [ -n "${!setting:-}" ]; then
@@ -79,7 +89,7 @@ main() {
       previous=synth
       for hook in "$root"/flow/$block/*.tcl; do
         case $(basename "$hook") in
-          cts_*|route_*|final_*) ;;
+          cts_*|route_*|droute_*|final_*) ;;
           *) inputs+=("$hook") ;;
         esac
       done
