@@ -61,6 +61,14 @@ main() {
   if [ "$block" = carnarvon ] && [ "$stage" = route ]; then
     orfs+=("DETAILED_ROUTE_END_ITERATION=${ROUTE_END_ITERATION:-0}")
   fi
+  # The top's GDS takes the lanes' layout from the routed lane's GDS, without which the merge
+  # stops on an empty lane cell.
+  lane_gds=$root/build/flow/lane/final.gds
+  if [ "$block" = carnarvon ] && [ "$stage" = final ]; then
+    orfs+=("ADDITIONAL_GDS=$lane_gds")
+    # layer resistances and the nets' names ahead of the final report (flow/carnarvon/final_pre.tcl)
+    orfs+=("PRE_FINAL_REPORT_TCL=$root/flow/carnarvon/final_pre.tcl")
+  fi
 
   # the lane's sizing settings, for runs ahead of the RTL's defaults
   for setting in LANE_SOURCES WRITE_DEPTH; do
@@ -132,6 +140,9 @@ main() {
     final)
       previous=route
       inputs+=($(ls "$root"/flow/$block/final_*.tcl 2>/dev/null || true))
+      if [ "$block" = carnarvon ]; then
+        inputs+=("$lane_gds")
+      fi
       ;;
     eco)
       previous=final

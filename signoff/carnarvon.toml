@@ -84,6 +84,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after placement"
 
+# CKE and ODT are constant by the interface: synthesis ties them
+[[allow]]
+what = "constant_output"
+names = ["phy_ca_cke", "phy_ca_odt"]
+reason = "the interface holds CKE at 1 and ODT at 0 in every cycle, in reset too (Interface, DRAM commands); synthesis replaces their registers by ties"
+
 # the macros' power is the specification's estimate
 [power]
 macro_mw.fakeram_256x128 = 9.0
