@@ -49,7 +49,7 @@ Fill, final report, GDS
   and 982 clock inverters, 347 clock gates, 16,014 taps and 217,545 fill cells.
 - The flow's own drop analysis (at the slow corner, with the flow's default activity and
   84.6 mW) read 2.72% on VDD and 2.79% on VSS. This is not sign-off's figure, which uses
-  the workload at the typical corner; see carnarvon-signoff-1.
+  the workload at the typical corner; see carnarvon-signoff-2.
 
 Net names
 ---------
