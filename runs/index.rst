@@ -378,3 +378,33 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 29,929 after pass 0
      -
      - ``carnarvon-route-3.rst`` (commit 7122671)
+   * - carnarvon-route-4
+     - carnarvon
+     - detailed route capped at pass 0, fill, extraction, GDS
+     -
+     -
+     -
+     - 0
+     - 29,929 after pass 0
+     -
+     - ``carnarvon-route-4.rst`` (commit 0e9ff04)
+   * - carnarvon-signoff-1
+     - carnarvon
+     - whole sign-off run, stopped (netlist naming fault)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``carnarvon-signoff-2.rst``
+   * - carnarvon-signoff-2
+     - carnarvon
+     - whole sign-off run: SIGNOFF FAIL (22 passed; ir, slack, clocks, electrical failed; routing, drc, lvs open)
+     - -17.6
+     - -34.8
+     - -19.2
+     -
+     - 18,051 (sign-off's router check)
+     - 11,532 um2
+     - ``carnarvon-signoff-2.rst`` (commit 0e9ff04)
