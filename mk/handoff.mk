@@ -17,12 +17,13 @@ handoff: lane-views carnarvon-views
 	@ls -l $(HANDOFF_DIR)/*
 
 # Every level from the committed files to GDS, then the sign-off command and the project's own
-# checks. Each result is printed; the target fails if any of them failed.
+# checks. Each result is printed; the target fails if any of them failed. The timing reports
+# run with -k, so that every mode and corner runs even when one of them misses.
 signoff: handoff
 	@failed=0; \
 	for step in "signoff run signoff/lane.toml -j 8" "signoff run signoff/carnarvon.toml -j 8" \
-	    "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) -j4 flat-timing" "$(MAKE) -j2 clock-report" \
-	    "$(MAKE) -j2 gray-report" "$(MAKE) slvt-report"; do \
+	    "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) -k -j4 flat-timing" "$(MAKE) -k -j2 clock-report" \
+	    "$(MAKE) -k -j2 gray-report" "$(MAKE) slvt-report"; do \
 	  echo "== $$step"; \
 	  $$step 2>&1 | tail -n 20; \
 	  status=$${PIPESTATUS[0]}; \

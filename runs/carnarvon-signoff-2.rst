@@ -103,3 +103,43 @@ The project's own checks on carnarvon-route-4
   exceptions read -331.2 ps of hold at SS on the lanes' Gray pointers into their
   synchronizers, which the lane's constraints do not check for hold; the flat sessions now
   take those exceptions (``scripts/timing_load.tcl``).
+
+Excerpt of the run's output (check lines and verdict, each cut at 150 characters):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  placement    4 of 4 items passed, 128 s
+    PASS  design       14 of 14 items passed, 136 s
+    PASS  structure    7 of 7 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 217 s
+    PASS  grid         7 of 7 items passed, 233 s
+    PASS  crossings    9 of 9 items passed, 242 s
+    PASS  bench        22 of 22 items passed, 947 s
+    PASS  coverage     3 of 3 items passed, 1168 s
+    PASS  parasitics   3 of 3 items passed, 1229 s
+    FAIL  electrical   6 of 13 items passed, 1229 s
+    FAIL  slack        34 of 42 items passed, 1235 s
+    PASS  corners      11 of 11 items passed, 1235 s
+    OPEN  lvs          6 of 7 items passed, 1331 s
+    PASS  power        13 of 13 items passed, 1726 s
+    PASS  macros       15 of 15 items passed, 1890 s
+    FAIL  ir           0 of 2 items passed, 2578 s
+    PASS  gatesim      18 of 18 items passed, 2593 s
+    PASS  exceptions   3 of 3 items passed, 2607 s
+    PASS  constrained  19 of 19 items passed, 2609 s
+    FAIL  clocks       18 of 22 items passed, 2609 s
+    PASS  sdc          32 of 32 items passed, 2613 s
+    PASS  rtl          6 of 6 items passed, 4029 s
+    OPEN  routing      4 of 39 items passed, 4185 s
+    PASS  mutants      2 of 2 items passed, 4928 s
+    OPEN  drc          3 of 18 items passed, 5362 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL carnarvon (not signed off): 22 passed; failed: ir, slack, clocks, electrical; open: routing, drc, lvs; not applicable: frozen, antenna, r
