@@ -132,8 +132,10 @@ Open (each with its figure in signoff/pending):
   then joins to the port; the top's final stage renames such nets
   (`flow/carnarvon/final_names.tcl`), and the script itself is to be mended at
   the levels' next rebuild ([runs/carnarvon-route-4.rst](runs/carnarvon-route-4.rst)).
-- The top's hand-off views (`make handoff`) were first written on
-  carnarvon-route-4; they are not yet read by any check.
+- The top's hand-off views (`make handoff`: GDS, LEF, Liberty at three
+  corners, netlist, SPEF and both modes' SDC) were first written on
+  carnarvon-route-4, each corner's Liberty in a session of its own; no check
+  reads them yet.
 - The top's global routes: carnarvon-grt-1 detoured clock nets around the
   scheduler's write table and repaired to -121.7 ps of hold
   ([runs/carnarvon-grt-1.rst](runs/carnarvon-grt-1.rst)); carnarvon-grt-2, at a
