@@ -111,6 +111,35 @@ lane's rck pin, which is what the PHY's read-gate training range must cover. The
 limits are those of the channel specification. Port budgets count from the mean
 clock arrival at the port registers.
 
+Insertion delays measured on the lane's ECO database, extracted, by ``make clock-report
+TIMING_TOP=lane`` (the lane alone, from its clock pins; commit of this page):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - lane pin
+     - insertion at SS
+     - insertion at FF
+     - skew at SS / FF
+   * - ``ck_core``
+     - 226.6 ps (4,968 sinks)
+     - 133.4 ps
+     - 27.0 ps / 18.0 ps
+   * - ``rck``
+     - 191.6 ps (636 sinks)
+     - 107.0 ps
+     - 19.4 ps / 7.5 ps
+
+The rck insertion, 107 to 192 ps over the corners, lies inside the 350 ps that the
+channel specification gives the PHY's read-gate training range. The ck_core insertion
+into the lane adds to the top's tree up to the lane pin; the limit of 600 ps counts
+over both levels. Sign-off reads the lane's port registers at a mean ck_core arrival
+of 196.7 ps at SS, 142.9 ps at TT and 113.9 ps at FF, and its rck port registers at
+167.5, 120.7 and 95.4 ps (lane-eco-1). The top's tree to the lane pins has not yet
+been measured on a routed top: at the placement estimate it reaches the eight pins
+at 245.8 to 247.0 ps at SS (carnarvon-rebuild-10).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -201,8 +230,17 @@ Power
 The supplies are VDD and VSS. The top's grid is on M8 and M9, and its pins are the
 M9 straps. The lane's supply pins are its M6 straps. The static IR-drop limit is
 counted from the top's M9 pins and divided between the levels as the channel
-specification gives. The chip's own drop to the M9 pins comes on top of it. The
-block has one power domain.
+specification gives: 1% inside the lane, 2% in the top's grid down to the lane pins
+and the cells, 3% in all on each rail. The chip's own drop to the M9 pins comes on top
+of it. The block has one power domain.
+
+The figures rest on the workload's switching at the typical corner and on the macro
+powers that the specification assumes for the SRAMs (9 mW for each 256x128 macro,
+1.5 mW for each 64x28 macro), which are estimates, since the macros have typical views
+only. The lane's drop from its M6 pins is 0.22% (lane-eco-1, sign-off's ir check). The
+top's grid was redesigned over the tag macros; its drop is modelled at 1.10% on VDD
+and 1.16% on VSS (carnarvon-ir-model) and has not yet been measured by sign-off on a
+routed top.
 
 Pins
 ----

@@ -58,6 +58,8 @@ expect_failure "flat timing, a missing SPEF" "no file .*spef_missing/final.spef"
   lane_timing spef_missing flat_timing.tcl
 expect_failure "flat timing, a net left out of the SPEF" "1 loaded nets without parasitics" \
   lane_timing spef_cut flat_timing.tcl
+expect_failure "Gray report, a missing SPEF" "no file .*spef_missing/final.spef" \
+  lane_timing spef_missing gray_report.tcl
 expect_failure "clock report, rck cut from its registers" "no register of rck found" \
   lane_timing clock_open clock_report.tcl
 expect_failure "Gray report, one pointer bit on a long wire" "read_gray .* skew *[0-9.]* ps MISS" \

@@ -44,20 +44,25 @@ step mutants-lane scripts/signoff_verdict.sh signoff run signoff/lane.toml -j 3 
 # the lane through global placement: legal macros and connected supplies
 step flow-lane env FLOW_THREADS=8 make ci-flow
 
+# The checks that read only the globally placed lane run beside the early checks, which place
+# the lane again and synthesize the top. In series after them they took 10 of the run's 35
+# minutes. '-o lane-global' keeps their make from checking that stage while the early checks do.
+(
+  # floorplan and scan targets on the placed lane
+  step floorplan-lane env FLOW_THREADS=8 make -o lane-global ci-check-floorplan
+
+  # every chain of the stitched lane shifts its length
+  step scan-shift-lane make -o lane-global ci-scan-shift
+
+  # each project check seen to fail once on a bad input
+  step bad-inputs scripts/check_bad_inputs.sh
+) > /dev/null &
+
 # constraints, exceptions and taps before routing, on every level
 step early env FLOW_THREADS=8 make ci-early
 
-# floorplan and scan targets on the placed lane
-step floorplan-lane env FLOW_THREADS=8 make ci-check-floorplan
-
-# every chain of the stitched lane shifts its length
-step scan-shift-lane make ci-scan-shift
-
-# each project check seen to fail once on a bad input
-step bad-inputs scripts/check_bad_inputs.sh
-
 wait
-for name in function-carnarvon function-lane coverage-carnarvon coverage-lane mutants-carnarvon mutants-lane; do
+for name in floorplan-lane scan-shift-lane bad-inputs function-carnarvon function-lane coverage-carnarvon coverage-lane mutants-carnarvon mutants-lane; do
   cat "build/ci/${name}.out"
 done
 
