@@ -478,3 +478,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 28,924 after the first pass
      - 62,210 um2 (placement)
      - ``carnarvon-rebuild-10.rst`` (commit 1a16e23)
+   * - carnarvon-route-5
+     - carnarvon
+     - detailed route from carnarvon-rebuild-10's global route, uncapped; still running at the record's commit
+     -
+     -
+     -
+     - 0
+     - 286 after the fourth pass
+     -
+     - ``carnarvon-route-5.rst`` (commit 338f034)

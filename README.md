@@ -14,21 +14,19 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ## Status
 
-The lane was signed off on lane-route-3 to lane-route-5. Rebuilt from an empty
-build (lane-route-6, commit 1a16e23), it failed only the slew limit on 28
-scan-enable pins, which the ECO stage mended on the routed database (lane-eco-1);
-the whole sign-off run of that database reads SIGNOFF PASS (27 passed). The top is not signed
-off. Its last whole sign-off run (carnarvon-signoff-2, commit 0e9ff04) read
-SIGNOFF FAIL on a database whose detailed route had stopped after the router's
-first pass. The top has since been rebuilt with a designed ck_core
-distribution, a denser grid over the tag macros, the lanes' scan ports beside
-their lanes, a buffered scan_mode net and grouped Gray pointers, most recently
-from an empty build to global routing with no overflow (carnarvon-rebuild-10,
-commit 1a16e23, build kept). Its whole detailed route has not yet been run to
-the end: the run on that build left 28,924 violations after its first pass and
-was stopped in its second by the end of the working session. Every open item
-is in `signoff/pending` with its figure. The RTL is frozen at commit 4573f3f,
-with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
+Figures come from the runs named in the table, each with its commit; the
+records are in runs/. The lane is SIGNOFF PASS on its ECO stage's database
+(lane-eco-1: 27 passed, setup +337.9 ps at SS, hold +5.6 ps at FF), rebuilt
+from an empty build at commit 1a16e23. The top is not signed off. It has been
+rebuilt with a designed ck_core distribution, a denser grid over the tag
+macros, the lanes' scan ports beside their lanes, a buffered scan_mode net and
+grouped Gray pointers, to global routing with no overflow
+(carnarvon-rebuild-10). Its uncapped detailed route (carnarvon-route-5) left
+28,924, 4,355, 3,113 and 286 violations after its first four passes and was
+still running when this README was written; its last whole sign-off run
+(carnarvon-signoff-2) is of the earlier design. Every open item is in
+`signoff/pending` with its figure. The RTL is frozen at commit 4573f3f, with
+outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -36,8 +34,8 @@ with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 | cache hit, request register to response register | at most 7 core cycles | 7, worst of 1,123 hits in the nine bench runs, counted from admission (every read hit takes exactly 7) | `make sim`, FIGURE hit_latency_cycles (53b0bbd) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-route-3 to -5; lane-eco-1 (facfab6, build of 1a16e23) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; ir, slack, clocks, electrical failed; routing, drc, lvs open | carnarvon-signoff-2 (0e9ff04) |
-| top detailed routing | clean | 29,929 violations after the router's first pass, where the route was stopped; the uncapped trial reached 4,398 after its second | carnarvon-route-4 (0e9ff04), carnarvon-route-trial |
+| top sign-off | SIGNOFF PASS | earlier design: SIGNOFF FAIL, 22 passed; ir, slack, clocks, electrical failed; routing, drc, lvs open | carnarvon-signoff-2 (0e9ff04) |
+| top detailed routing | clean | 286 violations after the fourth pass of the rebuilt top's uncapped route (28,924, 4,355 and 3,113 before), still running | carnarvon-route-5 (338f034) |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
 | routed slack, top, extracted | not negative | setup -17.2 ps at SS, hold -19.2 ps at FF (584 endpoints) | carnarvon-signoff-2 (0e9ff04) |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | extracted: 743.7 ps and 243.8 ps at SS (old tree); new tree at placement estimate: 405.9 to 497.1 ps at SS, lanes' pins 245.7 to 247.0 ps | carnarvon-route-4; carnarvon-rebuild-9 (473b21c) |
@@ -52,57 +50,40 @@ with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 | mutants, all modules / control logic | 26 of 30 / 14 of 20 | top 26 / 17, lane 27 / 20 | sign-off mutants (50e70d0; top again in carnarvon-signoff-2) |
 | coverage, lines and branches | 90% | top 99.8% / 99.3%, lane 99.0% / 98.2% | sign-off coverage (50e70d0) |
 
-Closed: the specification and its reviews (doc/design_review.rst, the clock
-distribution's review included), the protocol models, the reference model,
-the RTL of every unit, the testbench with its nine runs, the alignment grid and
-the hit-latency check, four-state simulation, mutants and coverage at both
-levels, constraints for both modes, floorplans, grids, scan at both levels,
-the lane to GDS and SIGNOFF PASS, the top to GDS once (first-pass route), and
-the hand-off views of both levels from those databases.
+Closed: the specification and its reviews, the protocol models, the reference
+model, the RTL, the testbench and its checks (hit latency, alignment grid,
+four-state simulation, mutants, coverage), constraints for both modes, both
+floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF PASS,
+the ECO stage, and the hand-off views and readback, tried on the lane.
 
-Open (the figures are in the table and in `signoff/pending`):
+Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The top's whole detailed route on the rebuilt design, then its ECO stage and
-  sign-off. The route takes about five hours on 14 threads and is to start from
-  the kept global-route database at the beginning of a session
-  (`make carnarvon-route`); the database after the first pass of the stopped
-  run is kept beside it (`ROUTE_RESUME=1`, see runs/carnarvon-route-4.rst for
-  what a resume costs).
-- On the rebuilt top, still to be measured after routing: ck_core insertion
-  and skew over both levels, the port registers' spread and the clock slew
-  (clocks), the static drop of the new grid (ir), the Gray skew of the link
-  response's read pointer, the scan_mode slew (electrical), extracted slack and
-  flat timing.
-- The ECO stage has run on the lane only. Its retry after a DRT-1231 stop has
-  not been triggered on a real database.
-- The lane's timing views are written from its routed database ahead of the
-  ECO, because the kept top was built against them; the ECO changed one
-  scan-enable buffer. The hand-off's readback (`make handoff-check`) has run on
-  the lane only.
-- `make signoff` from an empty build has been measured to the top's global
-  route only (2 h 14 min, carnarvon-rebuild-10). It goes on from a kept build
+- The top: its whole detailed route, ECO stage and sign-off; on the routed
+  top, the clocks over both levels, the drop of the new grid, the Gray skew
+  of the link response's read pointer, the scan_mode slew, extracted slack and
+  flat timing; its hand-off readback; release 1.0.
+- `make signoff` from an empty build is measured to the top's global route
+  only (2 h 14 min, carnarvon-rebuild-10). It goes on from a kept build
   without redoing a stage whose inputs are unchanged.
-- CI takes longer than the 20 minutes it aims at: 35 min for its 11 checks on
-  commit facfab6, with the lane's sign-off run beside it (62 min before the
-  function and coverage checks ran beside the flow).
-- The bench's nine runs take 32 to 41 s together, around the 40 s that the
-  bench check advises.
-- The hit latency is counted from admission to the request register (C0). A
-  request that waits for a resource is held in that register before it is
-  admitted: 35 of the 51 hits of the bench's directed cases waited 1 to 17
-  cycles there. Counted from the register's first load, those hits take up to
-  24 cycles. The plan treats that wait as queueing ahead of C0.
-- `make model` runs both protocol models below their own sizes, so that every
-  run ends within its 300 s limit under load (the longest took 137 s). No run
-  checks the pipeline model at its own size of three lines in two sets with two
-  ways and two write slots, and the message model runs at two of its three
-  lines ([doc/plan.rst](doc/plan.rst), Protocol models).
-- The core reset fans out from one retimed flop (synthesis merges the per-unit
-  copies). The lane is 11,700 cells against its 20,000 estimate, and the top's
-  own logic three times its 19,000 estimate, just over the 57,000 bar before
-  buffers and ties are taken out ([runs/carnarvon-size.rst](runs/carnarvon-size.rst)).
-- Mutants that the bench cannot reach: the lane's rck reset synchronizer
-  stages and the elastic buffer's drain term, and four of the top's.
+- Weaknesses:
+  - The hit latency is counted from admission to the request register. A
+    request that waits there first (35 of the 51 hits of the directed cases,
+    1 to 17 cycles) takes up to 24 cycles from the register's first load.
+  - `make model` runs both protocol models below their own sizes
+    ([doc/plan.rst](doc/plan.rst), Protocol models).
+  - The bench's nine runs take about the 40 s that the bench check advises.
+  - CI runs longer than the 20 minutes it aims at: 35 min on commit facfab6.
+    The checks on the placed lane now run beside the early checks, which
+    leaves the lane's flow and the early checks in series (554 s and 925 s
+    in that run). The run on commit d00ca22 passed all 11 checks, but at the
+    lowest priority beside the top's route, so its 76 minutes are no measure.
+  - The lane's timing views are written from its database ahead of the ECO,
+    which differs from it by one scan-enable buffer.
+  - The core reset fans out from one retimed flop (synthesis merges the
+    per-unit copies). The top's own logic is just over the 57,000-cell bar
+    before buffers and ties are taken out ([runs/carnarvon-size.rst](runs/carnarvon-size.rst)).
+  - Mutants that the bench cannot reach: the lane's rck reset synchronizer
+    stages and the elastic buffer's drain term, and four of the top's.
 
 The runs and their records are in [runs/index.rst](runs/index.rst).
 
