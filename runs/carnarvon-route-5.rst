@@ -15,7 +15,7 @@ Pin access took 3 min 49 s (654 unique instance patterns).
    :header-rows: 1
    :widths: 16 18 18 18 30
 
-   * - pass
+   * - iteration
      - violations
      - wall time
      - peak memory
@@ -44,6 +44,27 @@ Pin access took 3 min 49 s (654 unique instance patterns).
      - 32.0 GB (run's peak)
      - metal spacing 46 (M3), end-of-line keep-out 33 (M2), recheck 26 (M2) and 25 (M3),
        short 19 (M3)
+   * - 4
+     - 77
+     - 35 min
+     -
+     - metal spacing 16 (M3), recheck 8 (M2), short 6 (M2), end-of-line keep-out 6 (M3)
+   * - 5
+     - 11
+     - 15 min
+     -
+     -
+   * - 6
+     - 10
+     - 18 min
+     -
+     -
+   * - 7
+     - 10
+     - 11 min
+     -
+     - end-of-line keep-out 3 (M2), short 2 (M2), metal spacing 2 (M3), 1 (M4) and 1
+       (M5), cut spacing 1 (V4)
 
 The first pass repeats carnarvon-rebuild-10's count exactly (28,924), as the router does
 at a fixed thread count; it took the same time as there, where a sign-off run and a
@@ -54,7 +75,11 @@ done at 43 min, before the continuous-integration run began, against 17 min in t
 pass, so most of the difference is the pass's own work.
 
 The fourth pass, the first that rips up only where violations lie and weighs them more,
-left 0.092 of the third's count, and the route went on to its fifth pass (iteration 4) at
-00:43 UTC, 5 h 28 min after the start. The record was committed then, with the route still
-running; its end, the final stage and the ECO stage, which a queued script runs after it,
-are not part of this record.
+left 0.092 of the third's count. The later passes use few threads (the fifth: 1 h 04 min of
+processor time in 35 min), since only a few windows still hold violations. Iterations 6 and 7 (the
+seventh and eighth passes) left the count at 10, and the router began its ninth pass (iteration 8,
+'stubborn tiles') at 02:02 UTC, 6 h 47 min after the start. The end of the working session
+stopped the run there. The database after each pass is kept beside the build
+(``droute_passes/drt_iter0.odb`` to ``drt_iter7.odb``), and the last one holds the 10
+violations. The route has not reached zero, so neither the final stage nor the ECO stage ran
+on it, and drc, lvs and every figure of the routed top stay unmeasured.

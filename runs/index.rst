@@ -480,11 +480,11 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - ``carnarvon-rebuild-10.rst`` (commit 1a16e23)
    * - carnarvon-route-5
      - carnarvon
-     - detailed route from carnarvon-rebuild-10's global route, uncapped; still running at the record's commit
+     - detailed route from carnarvon-rebuild-10's global route, uncapped; stopped in its ninth pass by the end of the session
      -
      -
      -
      - 0
-     - 286 after the fourth pass
+     - 10 after the eighth pass
      -
      - ``carnarvon-route-5.rst`` (commit 338f034)

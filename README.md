@@ -22,8 +22,8 @@ rebuilt with a designed ck_core distribution, a denser grid over the tag
 macros, the lanes' scan ports beside their lanes, a buffered scan_mode net and
 grouped Gray pointers, to global routing with no overflow
 (carnarvon-rebuild-10). Its uncapped detailed route (carnarvon-route-5) left
-28,924, 4,355, 3,113 and 286 violations after its first four passes and was
-still running when this README was written; its last whole sign-off run
+28,924 violations after its first pass and 10 after its eighth (6 h 47 min on
+14 threads), and the end of the session stopped it in its ninth; its last whole sign-off run
 (carnarvon-signoff-2) is of the earlier design. Every open item is in
 `signoff/pending` with its figure. The RTL is frozen at commit 4573f3f, with
 outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
@@ -35,7 +35,7 @@ outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-route-3 to -5; lane-eco-1 (facfab6, build of 1a16e23) |
 | top sign-off | SIGNOFF PASS | earlier design: SIGNOFF FAIL, 22 passed; ir, slack, clocks, electrical failed; routing, drc, lvs open | carnarvon-signoff-2 (0e9ff04) |
-| top detailed routing | clean | 286 violations after the fourth pass of the rebuilt top's uncapped route (28,924, 4,355 and 3,113 before), still running | carnarvon-route-5 (338f034) |
+| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first), stopped in the ninth | carnarvon-route-5 (338f034) |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
 | routed slack, top, extracted | not negative | setup -17.2 ps at SS, hold -19.2 ps at FF (584 endpoints) | carnarvon-signoff-2 (0e9ff04) |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | extracted: 743.7 ps and 243.8 ps at SS (old tree); new tree at placement estimate: 405.9 to 497.1 ps at SS, lanes' pins 245.7 to 247.0 ps | carnarvon-route-4; carnarvon-rebuild-9 (473b21c) |
