@@ -36,6 +36,10 @@ main() {
   if [ "$stage" = route ]; then
     threads=14
   fi
+  # so does the top's ECO, whose route reads every wire again
+  if [ "$block" = carnarvon ] && [ "$stage" = eco ]; then
+    threads=14
+  fi
   threads=${FLOW_THREADS:-$threads}
 
   orfs=(make -C "$FLOW_HOME" --no-print-directory
@@ -228,7 +232,28 @@ main() {
       # ROUTE_RESUME=1 starts detailed routing from the last database that an interrupted run
       # wrote after a pass (flow/carnarvon/droute_pre.tcl); the router keeps its routed nets and
       # goes on repairing. The stage's result then names the pass it resumed from.
+      # ROUTE_FROM_PASS=1 takes that last database as the stage's route as it stands, with the
+      # violations of its pass: the router's marker list for it, or for the last pass that wrote
+      # one, stays in the database, and the ECO stage routes the nets that it names again
+      # (flow/common/eco.tcl), so that a route cut short near its end needs no further pass here.
+      # As with ROUTE_RESUME, the stage's inputs are those of a whole route and route.resumed
+      # says where its database came from.
       rm -f "$out/route.resumed"
+      if [ "${ROUTE_FROM_PASS:-0}" = 1 ]; then
+        last=$(ls "$results"/droute_passes/drt_iter*.odb 2>/dev/null | sort -V | tail -n 1 || true)
+        if [ -z "$last" ]; then
+          echo "$block route: no pass to take in $results/droute_passes" >&2
+          exit 1
+        fi
+        cp "$last" "$results/5_2_route.odb"
+        echo "taken from $(basename "$last") of the run before, with its violations, for the ECO stage" > "$out/route.resumed"
+        echo "$block route: taking $(basename "$last") as the route"
+        "${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc
+        cp "$results/5_route.odb" "$out/routed.odb"
+        mv "$stamp.new" "$stamp"
+        echo "$block $stage: done"
+        return 0
+      fi
       if [ "${ROUTE_RESUME:-0}" = 1 ]; then
         last=$(ls "$results"/droute_passes/drt_iter*.odb 2>/dev/null | sort -V | tail -n 1 || true)
         if [ -z "$last" ]; then

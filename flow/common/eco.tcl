@@ -21,6 +21,36 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
+# Violations that the route left, from the router's marker list for its end ("DRC"), or, for a
+# route taken from a pass as it stood (scripts/flow_stage.sh, ROUTE_FROM_PASS), from the last
+# list that one of its passes wrote. Their nets are routed again below.
+proc category_markers {category} {
+  set markers [$category getMarkers]
+  foreach sub [$category getMarkerCategories] {
+    lappend markers {*}[category_markers $sub]
+  }
+  return $markers
+}
+set route_category NULL
+set route_pass -1
+foreach category [$block getMarkerCategories] {
+  set name [$category getName]
+  if {$name eq "DRC"} {
+    set route_category $category
+    set route_pass end
+    break
+  }
+  if {[regexp {^DRC - iter ([0-9]+)$} $name -> pass] && $pass > $route_pass} {
+    set route_category $category
+    set route_pass $pass
+  }
+}
+set route_markers {}
+if {$route_category ne "NULL"} {
+  set route_markers [category_markers $route_category]
+}
+utl::info FLW 969 "[llength $route_markers] routing violations in the router's list for pass $route_pass"
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
@@ -30,7 +60,7 @@ utl::info FLW 963 [format "before: setup %.2f ps, hold %.2f ps, margins %s and %
 
 # Nothing to repair: the routed database goes on as it is, fill and wires untouched.
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin
-    && $slew_before == 0 && $capacitance_before == 0} {
+    && $slew_before == 0 && $capacitance_before == 0 && [llength $route_markers] == 0} {
   utl::info FLW 964 "no endpoint under its margin and no pin over a limit, database kept"
   file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -126,7 +156,29 @@ foreach net [$block getNets] {
   }
 }
 set pin_nets [dict size $rerouted]
-if {$pin_nets == 0} {
+
+# Nets that a marker names, "Layer: M2 net_a, net_b", supply nets and other objects apart.
+# Each marker's box joins the changed cells' boxes below.
+set marker_nets 0
+set marker_areas {}
+foreach marker $route_markers {
+  if {![regexp {^Layer: \S+ (.*)$} [$marker getName] -> sources]} {
+    error "routing marker '[$marker getName]' names no layer and sources"
+  }
+  foreach source [split $sources ,] {
+    set net [$block findNet [string trim $source]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+    incr marker_nets
+  }
+  set box [$marker getBBox]
+  lappend marker_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+utl::info FLW 960 "$marker_nets nets routed again for [llength $route_markers] routing violations"
+
+if {[dict size $rerouted] == 0} {
   utl::info FLW 968 "the repairs changed no cell and no connection, database kept"
   file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -135,14 +187,19 @@ if {$pin_nets == 0} {
 
 # The router holds every wire that it reads fixed in its first three passes, each over the whole
 # block, so an old wire beside a new pin stays in violation until the fourth. Nets with a wire on
-# M1 to M3 or a V1 or V2 via within 0.1 um of a changed cell are routed again as well.
+# M1 to M3 or a V1 or V2 via within 0.1 um of a changed cell or a routing marker are routed
+# again as well.
 set halo [expr {[$block getDbUnitsPerMicron] / 10}]
 set bucket_size [expr {2 * [$block getDbUnitsPerMicron]}]
 set buckets [dict create]
+set boxes $marker_areas
 dict for {name inst} $changed_cells {
   set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  set area [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
   lassign $area x0 y0 x1 y1
   for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
     for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
