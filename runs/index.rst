@@ -488,3 +488,23 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 10 after the eighth pass
      -
      - ``carnarvon-route-5.rst`` (commit 338f034)
+   * - carnarvon-eco-1
+     - carnarvon
+     - route taken from carnarvon-route-5's eighth pass, finishing stage, ECO stage (three tries; the third's second attempt running when recorded)
+     - +48.7 (before the ECO)
+     - 0
+     - -17.2 (before the ECO)
+     -
+     - 10 taken; 1,126 after the third try's second pass
+     -
+     - ``carnarvon-eco-1.rst`` (commit bbfb3a6; the third try with the script committed beside the record)
+   * - carnarvon-signoff-3
+     - carnarvon
+     - sign-off checks of layout and timing on the finishing stage of carnarvon-eco-1 (no sign-off: function, logic and decks left out); ir passes, slack, clocks, electrical, routing open
+     - +48.7
+     - 0
+     - -17.2
+     -
+     - 2 shorts (sign-off's router check)
+     - 11,146 um2
+     - ``carnarvon-signoff-3.rst`` (commit bbfb3a6)

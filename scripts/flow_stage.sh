@@ -73,6 +73,11 @@ main() {
     orfs+=("PRE_FINAL_REPORT_TCL=$root/flow/carnarvon/final_pre.tcl")
   fi
 
+  # the top's ECO routes again the nets whose old wires the router stopped on (flow/common/eco.tcl)
+  if [ "$block" = carnarvon ] && [ "$stage" = eco ]; then
+    orfs+=("ECO_PIN_RULES=1")
+  fi
+
   # the ECO's margins in ps (flow/common/eco.tcl), when given
   for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN; do
     if [ "$stage" = eco ] && [ -n "${!setting:-}" ]; then

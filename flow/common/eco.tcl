@@ -185,6 +185,151 @@ if {[dict size $rerouted] == 0} {
   exit
 }
 
+# A kept wire that ends on a pin away from every access point that the router gives it stops
+# the route (DRT-1231) where a routing window holds that end and no access point, one pin an
+# attempt, and each attempt starts the route again. On the top the named pins were scan
+# enables of SDFH flops, whose pin joins its two ends on M2 inside the cell: the old wire met
+# the far end, over 1 um from the access point (carnarvon-eco-1). ECO_PIN_RULES=1 (the top's
+# ECO) routes such nets again before the route, with the nets of every cell in a row of
+# abutting cells with a changed one, whose access points the router picks together.
+set pin_rules [expr {[info exists ::env(ECO_PIN_RULES)] && $::env(ECO_PIN_RULES) == 1}]
+set touch_nets 0
+set neighbours 0
+set neighbour_nets 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+if {$pin_rules} {
+  set touch_limit [expr {[$block getDbUnitsPerMicron] / 2}]
+  set m2_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $m2_pins [$master getName]]} {
+      continue
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+            lappend pins [$mterm getName]
+            break
+          }
+        }
+      }
+    }
+    dict set m2_pins [$master getName] [lsort -unique $pins]
+  }
+  foreach inst [$block getInsts] {
+    foreach pin_name [dict get $m2_pins [[$inst getMaster] getName]] {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} {
+        continue
+      }
+      lassign [$inst getOrigin] origin_x origin_y
+      set flip_x [expr {[$inst getOrient] in {MY R180} ? -1 : 1}]
+      set flip_y [expr {[$inst getOrient] in {MX R180} ? -1 : 1}]
+      set pin_boxes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+            set xa [expr {$origin_x + $flip_x * [$box xMin]}]
+            set xb [expr {$origin_x + $flip_x * [$box xMax]}]
+            set ya [expr {$origin_y + $flip_y * [$box yMin]}]
+            set yb [expr {$origin_y + $flip_y * [$box yMax]}]
+            lappend pin_boxes [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
+          }
+        }
+      }
+      set access_x {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend access_x [expr {$origin_x + $flip_x * [lindex [$point getPoint] 0]}]
+      }
+      set far 0
+      $paths begin [$net getWire]
+      while {!$far && [$paths getNextPath $path]} {
+        while {!$far && [$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
+            continue
+          }
+          foreach box $pin_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+              continue
+            }
+            set touch_x0 [expr {max([$shape xMin], $x0)}]
+            set touch_x1 [expr {min([$shape xMax], $x1)}]
+            set far 1
+            foreach x $access_x {
+              if {$x >= $touch_x0 - $touch_limit && $x <= $touch_x1 + $touch_limit} {
+                set far 0
+              }
+            }
+          }
+        }
+      }
+      if {$far} {
+        dict set rerouted [$net getName] $net
+        incr touch_nets
+      }
+    }
+  }
+  utl::info FLW 958 "$touch_nets nets whose wire meets a pin's own M2 over 0.5 um from its access points routed again"
+
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  dict for {y cells} $rows {
+    set cluster {}
+    set cluster_end ""
+    set cluster_changed 0
+    foreach cell [concat [lsort -integer -index 0 $cells] [list {"" "" ""}]] {
+      lassign $cell x0 x1 inst
+      if {$x0 eq "" || ($cluster_end ne "" && $x0 > $cluster_end)} {
+        if {$cluster_changed} {
+          foreach member $cluster {
+            if {[dict exists $changed_cells [$member getName]]} {
+              continue
+            }
+            incr neighbours
+            foreach iterm [$member getITerms] {
+              set net [$iterm getNet]
+              if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+                continue
+              }
+              dict set rerouted [$net getName] $net
+              incr neighbour_nets
+            }
+          }
+        }
+        set cluster {}
+        set cluster_end ""
+        set cluster_changed 0
+      }
+      if {$x0 eq ""} {
+        break
+      }
+      lappend cluster $inst
+      if {$cluster_end eq "" || $x1 > $cluster_end} {
+        set cluster_end $x1
+      }
+      if {[dict exists $changed_cells [$inst getName]]} {
+        set cluster_changed 1
+      }
+    }
+  }
+  utl::info FLW 959 "$neighbour_nets nets on $neighbours cells abutting a changed cell routed again"
+}
+
 # The router holds every wire that it reads fixed in its first three passes, each over the whole
 # block, so an old wire beside a new pin stays in violation until the fourth. Nets with a wire on
 # M1 to M3 or a V1 or V2 via within 0.1 um of a changed cell or a routing marker are routed
@@ -207,9 +352,6 @@ foreach box $boxes {
     }
   }
 }
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
       || [dict exists $rerouted [$net getName]]} {

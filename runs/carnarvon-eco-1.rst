@@ -1,0 +1,71 @@
+carnarvon-eco-1: the top's route finished by the ECO stage
+==========================================================
+
+The top's detailed route (carnarvon-route-5) had stopped in its ninth pass with 10
+violations. Its database after the eighth pass (``droute_passes/drt_iter7.odb``) was taken
+as the route stage's result as it stood (``ROUTE_FROM_PASS=1 make carnarvon-final``, commit
+bbfb3a6; every earlier stage's inputs unchanged and kept), and the ECO stage was left to
+repair the violations with the timing. The finishing stage ran on it in about 15 minutes.
+
+The router keeps the marker list of the last pass that wrote one (pass 5, 11 markers, one
+more than the 10 left after pass 7, of the same kinds on the same layers) in the database.
+The ECO stage (``flow/common/eco.tcl``) now reads it: the nets that the markers name are
+routed again, the nets with wires on M1 to M3 within 0.1 um of a marker too, and a database
+that still holds markers is never kept as it is.
+
+Before the repair, on the extracted parasitics of the routed top: setup +48.74 ps, hold
+-17.23 ps, 70 pins over the slew limit. ``repair_design`` put 41 buffers on 49 nets and
+resized 2 cells; hold repair (2 ps margin) brought 405 endpoints to a worst of +2.0 ps:
+401 cells added and 2 resized or moved in all. Each try below repeated this repair exactly
+(the same counts), on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - try
+     - nets routed again
+     - route
+   * - 1
+     - 2,896 (803 on changed pins, 10 at markers)
+     - attempt 1 stopped at 60% of its first pass with DRT-1231 on the SE pin of
+       ``u_cache.misses.fields[14].txn_field[2]``; attempt 2, with that net's wires
+       destroyed too, ended its first pass with 15,767 violations (25 min 28 s) and its
+       second with 6,062 (24 min 22 s), and stopped in its third with DRT-1231 on the SE pin
+       of ``u_ring.update_params[78]``. Each attempt starts the route again. The try was
+       stopped at the start of its third attempt.
+   * - 2
+     - 3,667 (1,190 more on cells abutting a changed cell)
+     - attempt 1 stopped on the same pin at the same point as try 1; stopped at 40% of
+       attempt 2's first pass
+   * - 3
+     - 3,897 (334 more for pin touches, below; 1,128 on abutting cells)
+     - attempt 1 passed the first stop, ended its first pass with 15,642 violations
+       (27 min 42 s) and its second with 1,126 (26 min 18 s; try 1: 6,062), and stopped at
+       the start of its third with DRT-1231 on the D pin of
+       ``u_link_request.storage[6].word[55]``; attempt 2 was running when this record was
+       written
+
+The router picks the access points of a row of abutting cells together, so the second try
+routed again every net on a cell in such a row with a changed cell. That did not touch the
+stop. Both named pins are scan enables of SDFH flops, whose pin joins its two ends on M2
+inside the cell. In the routed database, each net's old wire met the pin's M2 at the far end,
+about 1 um from the pin's access point (``u_cache.misses.fields[14].txn_field[2]``: access
+point at x = 266.337 um, the wire's M2 from 267.309 um on; ``u_ring.update_params[78]``:
+access point at 145.773 um, the wire at 144.771 to 144.801 um). The router stops where a
+routing window holds such an end and none of the pin's access points. The third try, with
+``ECO_PIN_RULES=1`` on the top's ECO, routes again every net whose wire meets a pin's own M2
+more than 0.5 um from all of its access points: 334 nets on the top, both named nets among
+them.
+
+The third stop is of the same kind on another SDFH pin with its own M2, but there the old
+wire met the pin's M2 within 0.1 um of the access point (the net is found only when every
+touch away from the access point counts: 7,836 nets on the top, against 1,293 at 0.1 um and
+339 at 0.5 um). Distance alone therefore does not find these pins: the stop needs a
+routing window's edge between the touch and the access point, and the windows' edges lie on
+the global-routing grid (3.042 um) at offsets that change from pass to pass. The next step is
+to route again the nets whose touch and access point lie on two sides of a grid line.
+
+Run times: the repair before the route takes about 18 minutes, pin access 4 to 5 minutes,
+and each of the router's first two passes 25 to 28 minutes on 14 threads, at up to 31.8 GB.
+Each stop costs the passes before it, since an attempt starts the route again.

@@ -10,23 +10,29 @@ programmed latency and stream write data with DBI and write CRC. The top level
 (`carnarvon`) holds the cache, the scheduler, the link crossings and the register
 ring. The specification is in [doc/](doc/index.rst).
 
-![The top after its first-pass detailed route (carnarvon-route-4): lanes along the south edge, data and tag macros above them, signal wires up to M7](doc/images/carnarvon_routed.png)
+![The rebuilt top routed to the eighth pass of its detailed route, before its ECO (carnarvon-eco-1's finishing stage): lanes along the south edge, data and tag macros above them, signal wires up to M7](doc/images/carnarvon_routed.png)
 
 ## Status
 
 Figures come from the runs named in the table, each with its commit; the
 records are in runs/. The lane is SIGNOFF PASS on its ECO stage's database
 (lane-eco-1: 27 passed, setup +337.9 ps at SS, hold +5.6 ps at FF), rebuilt
-from an empty build at commit 1a16e23. The top is not signed off. It has been
-rebuilt with a designed ck_core distribution, a denser grid over the tag
-macros, the lanes' scan ports beside their lanes, a buffered scan_mode net and
-grouped Gray pointers, to global routing with no overflow
-(carnarvon-rebuild-10). Its uncapped detailed route (carnarvon-route-5) left
-28,924 violations after its first pass and 10 after its eighth (6 h 47 min on
-14 threads), and the end of the session stopped it in its ninth; its last whole sign-off run
-(carnarvon-signoff-2) is of the earlier design. Every open item is in
-`signoff/pending` with its figure. The RTL is frozen at commit 4573f3f, with
-outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
+from an empty build at commit 1a16e23. The top is not signed off. Its rebuilt
+design (a designed ck_core distribution, a denser grid over the tag macros,
+the lanes' scan ports beside their lanes, a buffered scan_mode net, grouped
+Gray pointers) was routed to 10 violations in eight passes of its uncapped
+detailed route (carnarvon-route-5). That route, taken as it stood, has been
+finished and checked by sign-off's layout and timing checks (carnarvon-signoff-3):
+the static drop now passes (1.10% and 1.16% against 2%), as do the ck_core
+port registers (49.0 ps against 62.5), and setup holds +48.7 ps at SS; hold
+misses by 17.2 ps at FF, 70 pins miss the slew limit, 58 register clock pins
+miss the clock slew limit, and 2 shorts remain. The ECO stage that repairs
+the hold, slew and routing misses (carnarvon-eco-1) stopped three times on
+pins without an access point and was running again when these figures were
+written, so there is no whole sign-off run of the rebuilt top. Every open
+item is in `signoff/pending` with its figure. The RTL is frozen at commit
+4573f3f, with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um
+(top).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -34,15 +40,16 @@ outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 | cache hit, request register to response register | at most 7 core cycles | 7, worst of 1,123 hits in the nine bench runs, counted from admission (every read hit takes exactly 7) | `make sim`, FIGURE hit_latency_cycles (53b0bbd) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-route-3 to -5; lane-eco-1 (facfab6, build of 1a16e23) |
-| top sign-off | SIGNOFF PASS | earlier design: SIGNOFF FAIL, 22 passed; ir, slack, clocks, electrical failed; routing, drc, lvs open | carnarvon-signoff-2 (0e9ff04) |
-| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first), stopped in the ninth | carnarvon-route-5 (338f034) |
+| top sign-off | SIGNOFF PASS | not run on the rebuilt top; its layout and timing checks on the routed database before the ECO: 9 passed (ir among them), slack, clocks, electrical, routing open; earlier design: SIGNOFF FAIL, 22 passed | carnarvon-signoff-3 (bbfb3a6); carnarvon-signoff-2 (0e9ff04) |
+| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first); sign-off's router check: 2 shorts, no open; the ECO's route not yet finished | carnarvon-route-5 (338f034); carnarvon-signoff-3; carnarvon-eco-1 |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
-| routed slack, top, extracted | not negative | setup -17.2 ps at SS, hold -19.2 ps at FF (584 endpoints) | carnarvon-signoff-2 (0e9ff04) |
+| routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | carnarvon-signoff-3 (bbfb3a6) |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | extracted: 743.7 ps and 243.8 ps at SS (old tree); new tree at placement estimate: 405.9 to 497.1 ps at SS, lanes' pins 245.7 to 247.0 ps | carnarvon-route-4; carnarvon-rebuild-9 (473b21c) |
-| ck_core port registers | within 62.5 ps of their mean | 93.6 ps at SS (old tree); new tree at placement estimate: 416.3 to 437.0 ps | carnarvon-signoff-2; carnarvon-rebuild-9 |
+| ck_core port registers | within 62.5 ps of their mean | 49.0 ps at SS, routed, before the ECO | carnarvon-signoff-3 |
+| clock slew at register pins | at most 60 ps at TT | 149.4 ps on 58 of 15,052 pins, on cloned branches of the link FIFOs' gated entry clocks | carnarvon-signoff-3 |
 | rck insertion and skew | 350 ps, 80 ps | 192.0 ps and 19.9 ps at SS | lane-route-3 (`make clock-report TIMING_TOP=lane`) |
 | Gray-bus skew and delay | 150 ps, 1.0 ns a bit | 19 of 20 buses pass; the link response's read pointer 166.4 ps at SS ([doc/gray_report.rst](doc/gray_report.rst)) | carnarvon-route-4 (`make gray-report`, 3c3642a) |
-| static IR drop | 1% lane, 2% top, 3% in all | lane 0.21%; top 3.54% VDD, 3.63% VSS (old grid); new grid modelled at 1.10% and 1.16% | lane-route-3; carnarvon-signoff-2; carnarvon-ir-model |
+| static IR drop | 1% lane, 2% top, 3% in all | lane 0.21%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | lane-route-3; carnarvon-signoff-3 |
 | SLVT share | at most 28% of cells | lane 9.8%, top 8.5% | lane-route-3, carnarvon-route-4 (`make slvt-report`) |
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 11,730; 57,619 synthesized | lane-route-3; carnarvon-place-7 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
@@ -58,10 +65,13 @@ the ECO stage, and the hand-off views and readback, tried on the lane.
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The top: its whole detailed route, ECO stage and sign-off; on the routed
-  top, the clocks over both levels, the drop of the new grid, the Gray skew
-  of the link response's read pointer, the scan_mode slew, extracted slack and
-  flat timing; its hand-off readback; release 1.0.
+- The top: the ECO stage's route, which stops on pins that the router gives no
+  access point where an old wire meets the pin's own M2 (carnarvon-eco-1; the
+  next rule to try is written there); then its hold, slew and shorts, the
+  clock slew of the link FIFOs' cloned gated-clock branches, drc, lvs and the
+  whole sign-off; on the routed top, the clocks over both levels, the Gray
+  skew of the link response's read pointer and flat timing; its hand-off
+  readback; release 1.0.
 - `make signoff` from an empty build is measured to the top's global route
   only (2 h 14 min, carnarvon-rebuild-10). It goes on from a kept build
   without redoing a stage whose inputs are unchanged.
@@ -75,8 +85,9 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - CI runs longer than the 20 minutes it aims at: 35 min on commit facfab6.
     The checks on the placed lane now run beside the early checks, which
     leaves the lane's flow and the early checks in series (554 s and 925 s
-    in that run). The run on commit d00ca22 passed all 11 checks, but at the
-    lowest priority beside the top's route, so its 76 minutes are no measure.
+    in that run). The runs on commits d00ca22 and bbfb3a6 passed all 11
+    checks, but at the lowest priority beside the top's route and ECO, so
+    their 76 and 42 minutes are no measure.
   - The lane's timing views are written from its database ahead of the ECO,
     which differs from it by one scan-enable buffer.
   - The core reset fans out from one retimed flop (synthesis merges the
@@ -109,6 +120,7 @@ KLayout and rumur (Debian package).
 | `make check-floorplan`, `make pin-access` | the placed databases against the floorplan and scan targets; access points of every scan flop and clock gate pin in both row orientations |
 | `make early` | sign-off's early checks on the placed lane and the top's netlist |
 | `ROUTE_RESUME=1 scripts/flow_stage.sh carnarvon route` | the top's detailed route, going on from the last pass that an interrupted run wrote (the router then spends three passes without rip-up before it repairs) |
+| `ROUTE_FROM_PASS=1 make carnarvon-final` | takes that last pass's database as the route as it stands; the ECO stage then routes again the nets at its violations |
 
 Builds go to `build/`, which is never committed. A stage reruns only when the
 content of its inputs changes, so `make -j2 signoff` goes on from a kept build
