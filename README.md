@@ -44,11 +44,11 @@ item is in `signoff/pending` with its figure. The RTL is frozen at commit
 | top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first); sign-off's router check: 2 shorts, no open; the ECO's route not yet finished | carnarvon-route-5 (338f034); carnarvon-signoff-3; carnarvon-eco-1 |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
 | routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | carnarvon-signoff-3 (bbfb3a6) |
-| ck_core insertion and skew, both levels | 600 ps, 100 ps | extracted: 743.7 ps and 243.8 ps at SS (old tree); new tree at placement estimate: 405.9 to 497.1 ps at SS, lanes' pins 245.7 to 247.0 ps | carnarvon-route-4; carnarvon-rebuild-9 (473b21c) |
+| ck_core insertion and skew, both levels | 600 ps, 100 ps | routed top before its ECO, extracted: 505.3 ps and 151.7 ps at SS (115.1 ps at FF), both ends of the skew in the top's own logic; old tree 743.7 ps and 243.8 ps | `make clock-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8); carnarvon-route-4 |
 | ck_core port registers | within 62.5 ps of their mean | 49.0 ps at SS, routed, before the ECO | carnarvon-signoff-3 |
 | clock slew at register pins | at most 60 ps at TT | 149.4 ps on 58 of 15,052 pins, on cloned branches of the link FIFOs' gated entry clocks | carnarvon-signoff-3 |
-| rck insertion and skew | 350 ps, 80 ps | 192.0 ps and 19.9 ps at SS | lane-route-3 (`make clock-report TIMING_TOP=lane`) |
-| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | 19 of 20 buses pass; the link response's read pointer 166.4 ps at SS ([doc/gray_report.rst](doc/gray_report.rst)) | carnarvon-route-4 (`make gray-report`, 3c3642a) |
+| rck insertion and skew | 350 ps, 80 ps | 193.3 ps and 19.3 ps at SS in every lane of the routed top | `make clock-report TIMING_STAGE=final` (7d998c8) |
+| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the routed top before its ECO: largest skew 64.4 ps (a lane's elastic-buffer write pointer, SS), the link response's read pointer 6.4 ps, largest bit delay 158.4 ps ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8) |
 | static IR drop | 1% lane, 2% top, 3% in all | lane 0.21%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | lane-route-3; carnarvon-signoff-3 |
 | SLVT share | at most 28% of cells | lane 9.8%, top 8.5% | lane-route-3, carnarvon-route-4 (`make slvt-report`) |
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 11,730; 57,619 synthesized | lane-route-3; carnarvon-place-7 |
@@ -69,9 +69,8 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   access point where an old wire meets the pin's own M2 (carnarvon-eco-1; the
   next rule to try is written there); then its hold, slew and shorts, the
   clock slew of the link FIFOs' cloned gated-clock branches, drc, lvs and the
-  whole sign-off; on the routed top, the clocks over both levels, the Gray
-  skew of the link response's read pointer and flat timing; its hand-off
-  readback; release 1.0.
+  whole sign-off; on the routed top, the clocks over both levels and flat
+  timing; its hand-off readback; release 1.0.
 - `make signoff` from an empty build is measured to the top's global route
   only (2 h 14 min, carnarvon-rebuild-10). It goes on from a kept build
   without redoing a stage whose inputs are unchanged.
