@@ -58,13 +58,15 @@ routing window holds such an end and none of the pin's access points. The third 
 more than 0.5 um from all of its access points: 334 nets on the top, both named nets among
 them.
 
-The third stop is of the same kind on another SDFH pin with its own M2, but there the old
-wire met the pin's M2 within 0.1 um of the access point (the net is found only when every
-touch away from the access point counts: 7,836 nets on the top, against 1,293 at 0.1 um and
-339 at 0.5 um). Distance alone therefore does not find these pins: the stop needs a
-routing window's edge between the touch and the access point, and the windows' edges lie on
-the global-routing grid (3.042 um) at offsets that change from pass to pass. The next step is
-to route again the nets whose touch and access point lie on two sides of a grid line.
+The third stop is on another SDFH pin with its own M2, but of another kind: the old wire of
+``u_link_request.storage[6].word[55]``'s D pin ends on M2 at (172.737, 215.577) um, which is
+the pin's access point as the routed database stores it, and no edge of the detailed
+router's 3.042 um grid lies near it. Neither a distance rule (the net is found only when
+every touch away from the stored access point counts: 7,836 nets on the top, against 1,293
+at 0.1 um and 339 at 0.5 um) nor a rule on the grid's edges finds it. Not checked: whether
+the ECO session's own pin access gives this instance other access points than the route's
+session did, which the next try can write out after pin access and compare with the stored
+ones before routing.
 
 Run times: the repair before the route takes about 18 minutes, pin access 4 to 5 minutes,
 and each of the router's first two passes 25 to 28 minutes on 14 threads, at up to 31.8 GB.

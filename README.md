@@ -50,7 +50,7 @@ item is in `signoff/pending` with its figure. The RTL is frozen at commit
 | rck insertion and skew | 350 ps, 80 ps | 193.3 ps and 19.3 ps at SS in every lane of the routed top | `make clock-report TIMING_STAGE=final` (7d998c8) |
 | Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the routed top before its ECO: largest skew 64.4 ps (a lane's elastic-buffer write pointer, SS), the link response's read pointer 6.4 ps, largest bit delay 158.4 ps ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8) |
 | static IR drop | 1% lane, 2% top, 3% in all | lane 0.21%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | lane-route-3; carnarvon-signoff-3 |
-| SLVT share | at most 28% of cells | lane 9.8%, top 8.5% | lane-route-3, carnarvon-route-4 (`make slvt-report`) |
+| SLVT share | at most 28% of cells | lane 9.8%, top 9.2% (6,137 of 66,706 cells, routed before its ECO) | `make slvt-report TIMING_STAGE=final` (3644daf) |
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 11,730; 57,619 synthesized | lane-route-3; carnarvon-place-7 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
