@@ -43,8 +43,11 @@ resized 2 cells; hold repair (2 ps margin) brought 405 endpoints to a worst of +
      - attempt 1 passed the first stop, ended its first pass with 15,642 violations
        (27 min 42 s) and its second with 1,126 (26 min 18 s; try 1: 6,062), and stopped at
        the start of its third with DRT-1231 on the D pin of
-       ``u_link_request.storage[6].word[55]``; attempt 2 was running when this record was
-       written
+       ``u_link_request.storage[6].word[55]``; attempt 2 (that net's wires destroyed too)
+       ran to the router's end: 16,207, 1,679, 1,116, 592 and 565 violations after its
+       first five passes, then 565 after each of the other 60 passes, each of which took
+       under a second. The stage stopped with "detailed route left 565 violations" (1 h 59
+       min from the start of the route), and wrote no database
 
 The router picks the access points of a row of abutting cells together, so the second try
 routed again every net on a cell in such a row with a changed cell. That did not touch the
@@ -67,6 +70,21 @@ at 0.1 um and 339 at 0.5 um) nor a rule on the grid's edges finds it. Not checke
 the ECO session's own pin access gives this instance other access points than the route's
 session did, which the next try can write out after pin access and compare with the stored
 ones before routing.
+
+The 565 left (``eco_route_drc.rpt``, kept beside the build): 249 rechecks, 112
+end-of-line keep-outs, 98 metal spacings, 50 shorts, 39 cut spacings and 17 end-of-line
+spacings, on M2 to M5 and V3 to V5. 309 of them involve one of the 334 nets that the pin-touch
+rule routed again, mostly scan-enable buffer nets; 120 a supply net (VSS in 101); 67 a clock
+net, 20 of them ``clknet_0_u_cache.misses.fields[5].gate.gated_clock_clone111`` and 10 its
+neighbour ``..._clone127``, one of the 10 that the route had left. They lie over the cache's
+centre and east, around (240, 200), (280, 140) and (280, 100) um. The passes after the fifth
+did no work, so the router did not treat these as windows to repair. Rerouting the
+scan-enable nets in one piece therefore costs more than it saves: the next try should route
+again only the nets that the stops name, before the route (they repeat exactly at a fixed
+thread count), and find why the last passes leave the markers alone.
+
+The stage now writes the database of a route that ends with violations beside the results
+(``6_1_eco_unclean.odb``), never as its own result, so that such a route can be read.
 
 Run times: the repair before the route takes about 18 minutes, pin access 4 to 5 minutes,
 and each of the router's first two passes 25 to 28 minutes on 14 threads, at up to 31.8 GB.

@@ -463,7 +463,9 @@ dict for {name entry} $ruled_nets {
 }
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 966 "detailed route: $violations violations after $attempt attempts"
+# a route that ends with violations is kept beside the results for a look, never as the stage's
 if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_eco_unclean.odb
   error "detailed route left $violations violations"
 }
 if {![design_is_routed]} {
