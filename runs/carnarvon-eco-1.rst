@@ -83,6 +83,11 @@ scan-enable nets in one piece therefore costs more than it saves: the next try s
 again only the nets that the stops name, before the route (they repeat exactly at a fixed
 thread count), and find why the last passes leave the markers alone.
 
+For the next try the pin-touch rule is gone from the script. The three nets that the stops
+named are given to the top's ECO instead (``ECO_ROUTE_NETS``, seen to stop the stage when it
+names no net of the database), and the rule on abutting cells stays. That try was started at
+the end of the working session; its result is not part of this record.
+
 The stage now writes the database of a route that ends with violations beside the results
 (``6_1_eco_unclean.odb``), never as its own result, so that such a route can be read.
 

@@ -185,102 +185,29 @@ if {[dict size $rerouted] == 0} {
   exit
 }
 
-# A kept wire that ends on a pin away from every access point that the router gives it stops
-# the route (DRT-1231) where a routing window holds that end and no access point, one pin an
-# attempt, and each attempt starts the route again. On the top the named pins were scan
-# enables of SDFH flops, whose pin joins its two ends on M2 inside the cell: the old wire met
-# the far end, over 1 um from the access point (carnarvon-eco-1). ECO_PIN_RULES=1 (the top's
-# ECO) routes such nets again before the route, with the nets of every cell in a row of
-# abutting cells with a changed one, whose access points the router picks together.
+# A kept wire on a pin where the router's access points lie outside the routing window stops
+# the route (DRT-1231), one pin an attempt, and each attempt starts the route again: on the top
+# the scan enables or data pins of three SDFH flops, found 15 to 90 minutes into the route.
+# The stops repeat exactly at a fixed thread count, so the nets that an earlier run stopped on
+# are given in ECO_ROUTE_NETS and routed again before the route. ECO_PIN_RULES=1 (the top's
+# ECO) also routes again the nets of every cell in a row of abutting cells with a changed one,
+# whose access points the router picks together (carnarvon-eco-1).
+set named_nets 0
+foreach name [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : ""}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO_ROUTE_NETS names $name, which is no net of the database"
+  }
+  if {![dict exists $rerouted $name]} {
+    dict set rerouted $name $net
+    incr named_nets
+  }
+}
+utl::info FLW 958 "$named_nets nets named by ECO_ROUTE_NETS routed again"
 set pin_rules [expr {[info exists ::env(ECO_PIN_RULES)] && $::env(ECO_PIN_RULES) == 1}]
-set touch_nets 0
 set neighbours 0
 set neighbour_nets 0
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 if {$pin_rules} {
-  set touch_limit [expr {[$block getDbUnitsPerMicron] / 2}]
-  set m2_pins [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $m2_pins [$master getName]]} {
-      continue
-    }
-    set pins {}
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-            lappend pins [$mterm getName]
-            break
-          }
-        }
-      }
-    }
-    dict set m2_pins [$master getName] [lsort -unique $pins]
-  }
-  foreach inst [$block getInsts] {
-    foreach pin_name [dict get $m2_pins [[$inst getMaster] getName]] {
-      set iterm [$inst findITerm $pin_name]
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} {
-        continue
-      }
-      lassign [$inst getOrigin] origin_x origin_y
-      set flip_x [expr {[$inst getOrient] in {MY R180} ? -1 : 1}]
-      set flip_y [expr {[$inst getOrient] in {MX R180} ? -1 : 1}]
-      set pin_boxes {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-            set xa [expr {$origin_x + $flip_x * [$box xMin]}]
-            set xb [expr {$origin_x + $flip_x * [$box xMax]}]
-            set ya [expr {$origin_y + $flip_y * [$box yMin]}]
-            set yb [expr {$origin_y + $flip_y * [$box yMax]}]
-            lappend pin_boxes [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
-          }
-        }
-      }
-      set access_x {}
-      foreach point [$iterm getPrefAccessPoints] {
-        lappend access_x [expr {$origin_x + $flip_x * [lindex [$point getPoint] 0]}]
-      }
-      set far 0
-      $paths begin [$net getWire]
-      while {!$far && [$paths getNextPath $path]} {
-        while {!$far && [$paths getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
-            continue
-          }
-          foreach box $pin_boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
-              continue
-            }
-            set touch_x0 [expr {max([$shape xMin], $x0)}]
-            set touch_x1 [expr {min([$shape xMax], $x1)}]
-            set far 1
-            foreach x $access_x {
-              if {$x >= $touch_x0 - $touch_limit && $x <= $touch_x1 + $touch_limit} {
-                set far 0
-              }
-            }
-          }
-        }
-      }
-      if {$far} {
-        dict set rerouted [$net getName] $net
-        incr touch_nets
-      }
-    }
-  }
-  utl::info FLW 958 "$touch_nets nets whose wire meets a pin's own M2 over 0.5 um from its access points routed again"
-
   set rows [dict create]
   foreach inst [$block getInsts] {
     if {[string match CORE* [[$inst getMaster] getType]]} {
@@ -352,6 +279,9 @@ foreach box $boxes {
     }
   }
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
       || [dict exists $rerouted [$net getName]]} {
