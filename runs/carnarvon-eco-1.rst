@@ -85,8 +85,17 @@ thread count), and find why the last passes leave the markers alone.
 
 For the next try the pin-touch rule is gone from the script. The three nets that the stops
 named are given to the top's ECO instead (``ECO_ROUTE_NETS``, seen to stop the stage when it
-names no net of the database), and the rule on abutting cells stays. That try was started at
-the end of the working session; its result is not part of this record.
+names no net of the database), and the rule on abutting cells stays. That fourth try
+(commit 939e39f) rerouted 3,670 nets. Its attempt 1 ended its first two passes with 11,475
+and 689 violations (26 min 56 s and 24 min 24 s), and stopped in its third on DRT-1231 at a
+fourth pin, the SE pin of ``u_cache.misses.fields[24].txn_field[6]`` (net11087). Attempt 2
+ran to the router's end with 12,178, 1,386, 930, 699 and 689 violations after its first five
+passes, then 689 after each of the other 60 passes. The stage stopped with "detailed route
+left 689 violations" and kept that database beside its results (``6_1_eco_unclean.odb``):
+318 rechecks, 160 end-of-line keep-outs, 90 metal spacings, 55 shorts, 44 cut spacings and
+22 end-of-line spacings. So without the pin-touch rule the route stalls as well, at about the
+same count, and its last passes do no work either: the stall is not caused by the
+scan-enable nets alone. It has not yet been explained.
 
 The stage now writes the database of a route that ends with violations beside the results
 (``6_1_eco_unclean.odb``), never as its own result, so that such a route can be read.

@@ -490,12 +490,12 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - ``carnarvon-route-5.rst`` (commit 338f034)
    * - carnarvon-eco-1
      - carnarvon
-     - route taken from carnarvon-route-5's eighth pass, finishing stage, ECO stage (three tries, each stopped; the last route ended with 565 violations)
+     - route taken from carnarvon-route-5's eighth pass, finishing stage, ECO stage (four tries; the third's and fourth's routes ended with 565 and 689 violations)
      - +48.7 (before the ECO)
      - 0
      - -17.2 (before the ECO)
      -
-     - 10 taken; 565 after the ECO's route
+     - 10 taken; 565 and 689 after the ECO's routes
      -
      - ``carnarvon-eco-1.rst`` (commit bbfb3a6; the third try with the script committed beside the record)
    * - carnarvon-signoff-3

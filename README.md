@@ -28,8 +28,8 @@ port registers (49.0 ps against 62.5), and setup holds +48.7 ps at SS; hold
 misses by 17.2 ps at FF, 70 pins miss the slew limit, 58 register clock pins
 miss the clock slew limit, and 2 shorts remain. The ECO stage that repairs
 the hold, slew and routing misses (carnarvon-eco-1) repaired the timing, but
-its route first stopped on three pins without an access point and then ended
-with 565 violations, so there is no whole sign-off run of the rebuilt top. Every open
+its route stopped on pins without an access point and, in its last two
+tries, ended with 565 and 689 violations, so there is no whole sign-off run of the rebuilt top. Every open
 item is in `signoff/pending` with its figure. The RTL is frozen at commit
 4573f3f, with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um
 (top).
@@ -41,7 +41,7 @@ item is in `signoff/pending` with its figure. The RTL is frozen at commit
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-route-3 to -5; lane-eco-1 (facfab6, build of 1a16e23) |
 | top sign-off | SIGNOFF PASS | not run on the rebuilt top; its layout and timing checks on the routed database before the ECO: 9 passed (ir among them), slack, clocks, electrical, routing open; earlier design: SIGNOFF FAIL, 22 passed | carnarvon-signoff-3 (bbfb3a6); carnarvon-signoff-2 (0e9ff04) |
-| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first); sign-off's router check: 2 shorts, no open; the ECO's route, with 401 cells added: 565 violations | carnarvon-route-5 (338f034); carnarvon-signoff-3; carnarvon-eco-1 |
+| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first); sign-off's router check: 2 shorts, no open; the ECO's route, with 401 cells added: 565 and 689 violations in its last two tries | carnarvon-route-5 (338f034); carnarvon-signoff-3; carnarvon-eco-1 |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
 | routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | carnarvon-signoff-3 (bbfb3a6) |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | routed top before its ECO, extracted: 505.3 ps and 151.7 ps at SS (115.1 ps at FF), both ends of the skew in the top's own logic; old tree 743.7 ps and 243.8 ps | `make clock-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8); carnarvon-route-4 |
@@ -66,8 +66,8 @@ the ECO stage, and the hand-off views and readback, tried on the lane.
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
 - The top: the ECO stage's route, which stopped on pins that the router gave
-  no access point and then left 565 violations, most on the scan-enable nets
-  that it had routed again whole (carnarvon-eco-1, with the next steps); then
+  no access point and then stalled at 565 and 689 violations, which its last
+  passes leave alone (carnarvon-eco-1); then
   its hold, slew and shorts, the
   clock slew of the link FIFOs' cloned gated-clock branches, drc, lvs and the
   whole sign-off; on the routed top, the clocks over both levels and flat
