@@ -1,13 +1,19 @@
 # hand-off views of both levels, and the whole sign-off of a clean build
 
 HANDOFF_DIR ?= build/handoff
-# the stage handed off and signed off: eco (routed and repaired) or final (routed)
+# The stage handed off and signed off: eco (routed and repaired) or final (routed). The lane's
+# may differ, for a top whose ECO stage did not complete and whose layout holds the lane's ECO.
 HANDOFF_STAGE ?= eco
+HANDOFF_LANE_STAGE ?= $(HANDOFF_STAGE)
+handoff_stage_lane = $(HANDOFF_LANE_STAGE)
+handoff_stage_carnarvon = $(HANDOFF_STAGE)
 # readback logs and the mended copies of the kit's Liberty, kept out of the hand-off
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 FLOW_BUILD ?= build/flow
 SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 2
+# --record writes the sign-off runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 HANDOFF_LEVELS = lane carnarvon
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
@@ -23,7 +29,7 @@ define handoff_level
 .PHONY: handoff-$(1)
 handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.odb .gds .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
-$(addprefix $(HANDOFF_DIR)/$(1)/$(1).,odb gds v spef): $(HANDOFF_DIR)/$(1)/$(1).%: $(FLOW_BUILD)/$(1)/$(HANDOFF_STAGE).%
+$(addprefix $(HANDOFF_DIR)/$(1)/$(1).,odb gds v spef): $(HANDOFF_DIR)/$(1)/$(1).%: $(FLOW_BUILD)/$(1)/$(handoff_stage_$(1)).%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -80,11 +86,13 @@ handoff-check-bad: handoff-check-lane
 # the project's own checks and the hand-off's readback. Each result is printed; the target fails
 # if any of them failed. The timing reports run with -k, so that every mode and corner runs even
 # when one of them misses.
-signoff: lane-$(HANDOFF_STAGE) carnarvon-$(HANDOFF_STAGE) lane-views carnarvon-views
+HANDOFF_CHECKS = TIMING_STAGE=$(HANDOFF_STAGE) TIMING_LANE_STAGE=$(HANDOFF_LANE_STAGE) SCAN_TOP_STAGE=$(HANDOFF_STAGE)
+signoff: lane-$(HANDOFF_LANE_STAGE) carnarvon-$(HANDOFF_STAGE) lane-views carnarvon-views
 	@failed=0; \
-	for step in "signoff run signoff/lane.toml -j 8 -D stage=$(HANDOFF_STAGE)" "signoff run signoff/carnarvon.toml -j 8 -D stage=$(HANDOFF_STAGE)" \
-	    "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) -k -j4 flat-timing" "$(MAKE) -k -j2 clock-report" \
-	    "$(MAKE) -k -j2 gray-report" "$(MAKE) slvt-report" "$(MAKE) check-floorplan" "$(MAKE) pin-access" \
+	for step in "signoff run signoff/lane.toml -j 8 $(SIGNOFF_FLAGS) -D stage=$(HANDOFF_LANE_STAGE)" "signoff run signoff/carnarvon.toml -j 8 $(SIGNOFF_FLAGS) -D stage=$(HANDOFF_STAGE)" \
+	    "$(MAKE) $(HANDOFF_CHECKS) scan-shift" "$(MAKE) fourstate" "$(MAKE) -k -j4 $(HANDOFF_CHECKS) flat-timing" \
+	    "$(MAKE) -k -j2 $(HANDOFF_CHECKS) clock-report" "$(MAKE) -k -j2 $(HANDOFF_CHECKS) gray-report" \
+	    "$(MAKE) $(HANDOFF_CHECKS) slvt-report" "$(MAKE) check-floorplan" "$(MAKE) pin-access" \
 	    "$(MAKE) -k -j4 handoff-check"; do \
 	  echo "== $$step"; \
 	  $$step 2>&1 | tail -n 20; \

@@ -1,7 +1,8 @@
 # scan shift simulation of the stitched netlists, every chain at both levels
 SCAN_DIR ?= build/scan-shift
 SCAN_LANE_DB ?= build/flow/lane/eco.odb
-SCAN_TOP_DB ?= build/flow/carnarvon/eco.odb
+SCAN_TOP_STAGE ?= eco
+SCAN_TOP_DB ?= build/flow/carnarvon/$(SCAN_TOP_STAGE).odb
 SCAN_SHIFT = scripts/scan_shift.py
 
 # database, netlist
@@ -19,7 +20,7 @@ scan-shift-lane: lane-eco
 	$(SCAN_SHIFT) lane $(SCAN_DIR)/lane.v --out $(SCAN_DIR)/lane
 
 # the lanes are instances of the lane's own stitched netlist
-scan-shift-carnarvon: scan-shift-lane carnarvon-eco
+scan-shift-carnarvon: scan-shift-lane carnarvon-$(SCAN_TOP_STAGE)
 	$(call scan_netlist,$(SCAN_TOP_DB),$(SCAN_DIR)/carnarvon.v)
 	$(SCAN_SHIFT) carnarvon $(SCAN_DIR)/carnarvon.v $(SCAN_DIR)/lane.v --out $(SCAN_DIR)/carnarvon
 

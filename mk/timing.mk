@@ -6,7 +6,9 @@ TIMING_CORNERS = slow fast
 TIMING_MODES = func shift
 TIMING_LOGS = build/timing/logs/$(TIMING_TOP)
 TIMING_STAGE ?= eco
-TIMING_RUN = TIMING_STAGE=$(TIMING_STAGE) TIMING_TOP=$(TIMING_TOP) TIMING_TOP_DIR=$(TIMING_TOP_DIR) TIMING_LANE_DIR=$(TIMING_LANE_DIR) scripts/timing_run.sh
+# the lane's stage, for a top whose ECO stage did not complete: the top's layout holds the lane's ECO
+TIMING_LANE_STAGE ?= $(TIMING_STAGE)
+TIMING_RUN = TIMING_STAGE=$(TIMING_STAGE) TIMING_LANE_STAGE=$(TIMING_LANE_STAGE) TIMING_TOP=$(TIMING_TOP) TIMING_TOP_DIR=$(TIMING_TOP_DIR) TIMING_LANE_DIR=$(TIMING_LANE_DIR) scripts/timing_run.sh
 
 FLAT_SESSIONS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),flat-timing-$(mode)-$(corner)))
 CLOCK_SESSIONS = $(addprefix clock-report-,$(TIMING_CORNERS))

@@ -174,14 +174,14 @@ proc describe {kind level path} {
 }
 set inputs [list "top $top" "corner $corner" "mode $mode" "rtl $rtl" "sta [sta::version]" \
   "limits $delay_limit $skew_limit"]
-set levels [list $top $top_dir]
+set levels [list $top $top_dir $::env(TIMING_STAGE)]
 if {$top eq "carnarvon"} {
-  lappend levels lane $lane_dir
+  lappend levels lane $lane_dir $lane_stage
 }
-foreach {level dir} $levels {
-  lappend inputs [describe netlist $level $dir/$::env(TIMING_STAGE).v]
-  lappend inputs [describe spef $level $dir/$::env(TIMING_STAGE).spef]
-  set stamp $dir/$::env(TIMING_STAGE).hash
+foreach {level dir stage} $levels {
+  lappend inputs [describe netlist $level $dir/$stage.v]
+  lappend inputs [describe spef $level $dir/$stage.spef]
+  set stamp $dir/$stage.hash
   if {[file exists $stamp]} {
     set source [open $stamp]
     lappend inputs "stamp $level [string trim [read $source]]"

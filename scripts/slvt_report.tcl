@@ -6,6 +6,7 @@ set top [expr {[info exists ::env(TIMING_TOP)] ? $::env(TIMING_TOP) : "carnarvon
 set top_dir [expr {[info exists ::env(TIMING_TOP_DIR)] ? $::env(TIMING_TOP_DIR) : "build/flow/$top"}]
 set lane_dir [expr {[info exists ::env(TIMING_LANE_DIR)] ? $::env(TIMING_LANE_DIR) : "build/flow/lane"}]
 set folders [expr {$top eq "lane" ? [list lane $top_dir] : [list lane $lane_dir carnarvon $top_dir]}]
+set stages [dict create carnarvon $::env(TIMING_STAGE) lane [expr {$top ne "lane" && [info exists ::env(TIMING_LANE_STAGE)] ? $::env(TIMING_LANE_STAGE) : $::env(TIMING_STAGE)}]]
 
 proc fail {message} {
   puts "FAIL $message"
@@ -26,7 +27,7 @@ foreach ram {fakeram_256x128 fakeram7_64x28} {
 # each level on its own; the top's lane instances are black boxes and not counted
 set misses 0
 dict for {level folder} $folders {
-  set netlist $folder/$::env(TIMING_STAGE).v
+  set netlist $folder/[dict get $stages $level].v
   if {![file exists $netlist]} {
     fail "no file $netlist"
   }

@@ -6,6 +6,8 @@ set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 set top_dir [expr {[info exists ::env(TIMING_TOP_DIR)] ? $::env(TIMING_TOP_DIR) : "build/flow/$top"}]
 set lane_dir [expr {[info exists ::env(TIMING_LANE_DIR)] ? $::env(TIMING_LANE_DIR) : "build/flow/lane"}]
+# the lane's stage, when it differs from the top's (TIMING_LANE_STAGE)
+set lane_stage [expr {[info exists ::env(TIMING_LANE_STAGE)] ? $::env(TIMING_LANE_STAGE) : $::env(TIMING_STAGE)}]
 
 proc out_dir {name} {
   global top
@@ -46,7 +48,7 @@ if {$top eq "carnarvon"} {
 # netlists, the lane's module in place of its black box
 read_verilog [need $top_dir/$::env(TIMING_STAGE).v]
 if {$top eq "carnarvon"} {
-  read_verilog [need $lane_dir/$::env(TIMING_STAGE).v]
+  read_verilog [need $lane_dir/$lane_stage.v]
 }
 # A port of an instance that its module lacks is only a warning to the linker, and would
 # leave a net open, so every warning of the link fails the load.
@@ -85,10 +87,10 @@ if {$top eq "carnarvon"} {
 
 # parasitics, the lane's once for each instance
 proc read_parasitics {} {
-  global top_dir lane_dir lanes
+  global top_dir lane_dir lane_stage lanes
   read_spef [need $top_dir/$::env(TIMING_STAGE).spef]
   foreach lane $lanes {
-    read_spef -path $lane [need $lane_dir/$::env(TIMING_STAGE).spef]
+    read_spef -path $lane [need $lane_dir/$lane_stage.spef]
   }
 }
 read_parasitics
