@@ -103,3 +103,77 @@ The stage now writes the database of a route that ends with violations beside th
 Run times: the repair before the route takes about 18 minutes, pin access 4 to 5 minutes,
 and each of the router's first two passes 25 to 28 minutes on 14 threads, at up to 31.8 GB.
 Each stop costs the passes before it, since an attempt starts the route again.
+
+Diagnosis of the stops and the stall
+------------------------------------
+
+The following was read and run on the fourth try's database (``6_1_eco_unclean.odb``) and
+on the routed top before the ECO (``final.odb``), on commit f646cfb's build.
+
+**Rechecks.** The router's connectivity check removes redundant pieces of wire (loops and
+dangling ends) after each pass and marks each removed piece with a "Recheck" marker, so that
+the next pass checks that window again. They are no rule of the kit. The fourth try's own
+pass count after its second pass was 371 rule violations ("Completing 100% with 371
+violations"); the 318 rechecks made up the rest of the 689, 259 of them on scan-enable nets.
+The 371: 260 on plain signal nets, 46 on scan-enable nets (buffer nets of about 50 SDFHx1 SE
+pins each, such as net10945 and net10936), 36 against a supply net and 29 on clock nets.
+From the sixth pass on, no routing window was worked on (each pass under a second), so
+neither the rechecks nor the rule violations were looked at again.
+
+**A route started again on the stalled database stops at once.** ``detailed_route`` was run
+in a fresh session on ``6_1_eco_unclean.odb``, every net already routed, with the kept
+clock nets' rule taken off as the stage does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - settings
+     - result
+   * - as the stage (14 threads)
+     - DRT-1231 on the SE pin of ``u_cache.misses.fields[14].txn_field[2]`` (the first try's
+       stop) after 11 min 34 s of the first pass, although the ECO had routed its net
+       (net11084) afresh
+   * - ``-min_access_points 2`` (9 threads)
+     - DRT-1231 on ``_91225_/Y`` and on the QN pin of ``u_sched.queue.entry[12].row[5]``
+       within 2 min 29 s: new access points leave the kept wires' ends off them
+   * - ``-no_pin_access``, the access points stored in the database (9 threads)
+     - DRT-1231 on the first try's pin again, after 15 min 16 s
+
+So the stop belongs to the pin and to a net that holds a wire when the route starts (the
+router leaves such nets alone in its first three passes), whichever wire that is and
+whether or not pin access is run again. A second route on the stalled database is not a way
+round it.
+
+**Window edges.** In the ECO's session the router's gcells are 570 dbu (0.57 um) and the
+first three passes work in windows of 7 gcells, shifted by 0, -2 and -5 gcells. At each of
+the four stops an edge of the pass's windows crosses the pin and leaves a sliver of it, 4 to
+32 nm wide, on the side without the pin's one access point: the first try's pin at
+x = 267.330 um in pass 0 (access point 266.337 um, pin to 267.362 um), the second's at 144.780
+um in pass 2, the third's at 172.710 um in pass 2 and the fourth's at 236.550 um in pass 2,
+which are the passes in which they stopped. The SE pin of SDFHx1 is 1.04 um long (two M1 ends
+joined on M2) with a single access point at one end. But the same geometry is common: on the
+routed top before the ECO, 55,073 pins of 28,238 nets are crossed so
+(``scripts/window_pins.tcl``), 14,631 of them with a sliver of 32 nm or less, and 17,454 nets
+have wire on the sliver's side within the pin's box (``scripts/window_pins_wire.tcl``). The
+geometry is necessary for the stops but does not single them out, so no rule that routes
+again fewer nets than a whole route was found.
+
+**Cause of the clock slew misses.** The worst register clock pin,
+``u_link_response.storage[2].word[71]`` (149.4 ps at TT), hangs on a leaf of a cloned link
+FIFO entry clock whose registers lie on both sides of the data macro
+``u_cache.data.way_macro[1].half_macro[1]`` (x 330.5 to 347.2 um, y 108.5 to 192.5 um). Its
+wire runs from x = 326 um north on M3 to y = 197.8 um, round the macro's north end and south
+again on M3 at x = 352 um, about 100 um of M3 for sinks 26 um apart (``6_final.def``). A
+session of sta at TT on the top's netlist and SPEF (not kept in the repository) finds 69
+register clock pins over 60 ps, against sign-off's 58, on 18 leaves: 8 clones of link
+response FIFO entry clocks, 6 of the scheduler's write-table entry clocks, 2 ck_emu nets and
+2 leaves of register taps, with 1 to 10 pins over on each. Only the worst leaf was read wire
+by wire. Its cause is at the tree stage: the leaf's sinks are grouped across a macro.
+
+**Where this leaves the ECO.** Its route on the top is blocked by the router's stops on pins
+of nets that keep their wires, and by the stall of its late passes, neither of which an
+attempt here could remove. What has not been tried: routing the ECO's database from the
+global route's guides with every signal wire destroyed, which is a whole detailed route of
+the top (carnarvon-route-5 took eight passes and about 3.7 hours to 10 violations), started at
+the beginning of a session with nothing beside it.
