@@ -508,3 +508,23 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 2 shorts (sign-off's router check)
      - 11,146 um2
      - ``carnarvon-signoff-3.rst`` (commit bbfb3a6)
+   * - release-1.0 (lane)
+     - lane
+     - sign-off of the ECO stage by ``make signoff``: SIGNOFF PASS, 27 passed
+     - +337.9
+     - 0
+     - +5.6
+     -
+     - 0
+     - 3,068 um2
+     - ``release-1.0.rst`` (commit 57b4e67)
+   * - release-1.0 (top)
+     - carnarvon
+     - whole sign-off of the routed stage before the ECO by ``make signoff``: SIGNOFF OPEN, 23 passed; routing, drc, lvs, slack, clocks, electrical open
+     - +48.7
+     - 0
+     - -17.2
+     -
+     - 8 (sign-off's router check, 2 shorts)
+     - 11,146 um2
+     - ``release-1.0.rst`` (commit 57b4e67)

@@ -3,19 +3,19 @@ carnarvon,bench_cycles,25634
 carnarvon,bench_fill_cycles_per_line,2
 carnarvon,bench_stream_end_ns,10434.4
 carnarvon,bench_stream_start_ns,7874.4
-carnarvon,cell_area_um2,11531.9
+carnarvon,cell_area_um2,11145.8
 carnarvon,core_area_um2,115493
 carnarvon,die_area_um2,117098
 carnarvon,excepted_endpoints,2340
 carnarvon,exceptions,26
-carnarvon,hold_slack_ns,-0.019197
+carnarvon,hold_slack_ns,-0.017226
 carnarvon,max_delays_ns,1
 carnarvon,period_ns,1.25
-carnarvon,power_mw,154.381
-carnarvon,setup_slack_ns,-0.017567
+carnarvon,power_mw,153.586
+carnarvon,setup_slack_ns,0.048744
 carnarvon,synth_cells,57595
-carnarvon,timed_endpoints,66075
-carnarvon,wire_length_um,797434
+carnarvon,timed_endpoints,66411
+carnarvon,wire_length_um,753273
 lane,bench_cycles,25634
 lane,bench_fill_cycles_per_line,2
 lane,bench_stream_end_ns,10434.4

@@ -14,23 +14,20 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ## Status
 
-Figures come from the runs named in the table, each with its commit; the
-records are in runs/. The lane is SIGNOFF PASS on its ECO stage's database
-(lane-eco-1: 27 passed, setup +337.9 ps at SS, hold +5.6 ps at FF), rebuilt
-from an empty build at commit 1a16e23. The top is not signed off. Its rebuilt
-design (a designed ck_core distribution, a denser grid over the tag macros,
-the lanes' scan ports beside their lanes, a buffered scan_mode net, grouped
-Gray pointers) was routed to 10 violations in eight passes of its uncapped
-detailed route (carnarvon-route-5). That route, taken as it stood, has been
-finished and checked by sign-off's layout and timing checks (carnarvon-signoff-3):
-the static drop now passes (1.10% and 1.16% against 2%), as do the ck_core
-port registers (49.0 ps against 62.5), and setup holds +48.7 ps at SS; hold
-misses by 17.2 ps at FF, 70 pins miss the slew limit, 58 register clock pins
-miss the clock slew limit, and 2 shorts remain. The ECO stage that repairs
-the hold, slew and routing misses (carnarvon-eco-1) repaired the timing, but
-its route stopped on pins without an access point and, in its last two
-tries, ended with 565 and 689 violations, so there is no whole sign-off run of the rebuilt top. Every open
-item is in `signoff/pending` with its figure. The RTL is frozen at commit
+Release 1.0 is commit 57b4e67 (runs/release-1.0.rst). The top level is not
+signed off in it. `make signoff` ran from the kept build with the lane on its
+ECO stage and the top on its routed stage before its ECO, since the top's ECO
+stage does not complete. The lane is SIGNOFF PASS (27 passed, setup +337.9 ps
+at SS, hold +5.6 ps at FF). The top's first whole sign-off run since its
+rebuild reads SIGNOFF OPEN, with 23 checks passed and 6 open. Its misses are
+8 router-check violations (2 shorts on M2), which leave 1 drc marker and the
+same 2 shorts in lvs, hold at -17.2 ps at FF on 168 endpoints, 70 pins over
+the slew limit at SS, and 58 register clock pins over the clock slew limit at
+TT (149.4 ps against 60). The ECO stage that repairs them repairs the timing,
+but its route stops on pins that the router gives no access point in a
+routing window, and otherwise stalls at 689 violations (carnarvon-eco-1). A
+route started again on that database stops at once too. Every open item is
+in `signoff/pending` with its figure and cause. The RTL is frozen at commit
 4573f3f, with outlines of 55.08 by 90.72 um (lane) and 520.02 by 225.18 um
 (top).
 
@@ -39,42 +36,44 @@ item is in `signoff/pending` with its figure. The RTL is frozen at commit
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | `make sim`, `test=workload` (a2407da) |
 | cache hit, request register to response register | at most 7 core cycles | 7, worst of 1,123 hits in the nine bench runs, counted from admission (every read hit takes exactly 7) | `make sim`, FIGURE hit_latency_cycles (53b0bbd) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-route-3 to -5; lane-eco-1 (facfab6, build of 1a16e23) |
-| top sign-off | SIGNOFF PASS | not run on the rebuilt top; its layout and timing checks on the routed database before the ECO: 9 passed (ir among them), slack, clocks, electrical, routing open; earlier design: SIGNOFF FAIL, 22 passed | carnarvon-signoff-3 (bbfb3a6); carnarvon-signoff-2 (0e9ff04) |
-| top detailed routing | clean | 10 violations after the eighth pass of the rebuilt top's uncapped route (28,924 after the first); sign-off's router check: 2 shorts, no open; the ECO's route, with 401 cells added: 565 and 689 violations in its last two tries | carnarvon-route-5 (338f034); carnarvon-signoff-3; carnarvon-eco-1 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | release-1.0 (57b4e67); lane-eco-1 (facfab6, build of 1a16e23) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the routed stage before the ECO: 23 passed, open routing, drc, lvs, slack, clocks, electrical (5 not applicable) | release-1.0 (57b4e67) |
+| top detailed routing | clean | sign-off's router check: 8 violations (2 shorts on M2, 3 end-of-line keep-outs, 2 metal spacings to VSS, 1 V4 cut spacing), no open; drc 1 marker (V4 spacing); lvs the same 2 shorts. The route: 10 violations after its eighth pass; the ECO's route, with 401 cells added: 565 and 689 violations in its last two tries | release-1.0 (57b4e67); carnarvon-route-5 (338f034); carnarvon-eco-1 |
 | routed slack, lane, extracted | not negative | setup +337.9 ps at SS, hold +5.6 ps at FF | lane-eco-1 |
-| routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | carnarvon-signoff-3 (bbfb3a6) |
+| routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | release-1.0 (57b4e67) |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | routed top before its ECO, extracted: 505.3 ps and 151.7 ps at SS (115.1 ps at FF), both ends of the skew in the top's own logic; old tree 743.7 ps and 243.8 ps | `make clock-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8); carnarvon-route-4 |
-| ck_core port registers | within 62.5 ps of their mean | 49.0 ps at SS, routed, before the ECO | carnarvon-signoff-3 |
-| clock slew at register pins | at most 60 ps at TT | 149.4 ps on 58 of 15,052 pins, on cloned branches of the link FIFOs' gated entry clocks | carnarvon-signoff-3 |
+| ck_core port registers | within 62.5 ps of their mean | 49.0 ps at SS, 37.3 ps at TT, 30.7 ps at FF, routed, before the ECO | release-1.0 (57b4e67) |
+| clock slew at register pins | at most 60 ps at TT | 149.4 ps on 58 of 15,052 pins, on leaves whose sinks lie on both sides of a data macro (the worst detours about 100 um round it on M3) | release-1.0 (57b4e67); carnarvon-eco-1 (cause) |
 | rck insertion and skew | 350 ps, 80 ps | 193.3 ps and 19.3 ps at SS in every lane of the routed top | `make clock-report TIMING_STAGE=final` (7d998c8) |
 | Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the routed top before its ECO: largest skew 64.4 ps (a lane's elastic-buffer write pointer, SS), the link response's read pointer 6.4 ps, largest bit delay 158.4 ps ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8) |
-| static IR drop | 1% lane, 2% top, 3% in all | lane 0.21%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | lane-route-3; carnarvon-signoff-3 |
+| static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | release-1.0 (57b4e67) |
 | SLVT share | at most 28% of cells | lane 9.8%, top 9.2% (6,137 of 66,706 cells, routed before its ECO) | `make slvt-report TIMING_STAGE=final` (3644daf) |
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 11,730; 57,619 synthesized | lane-route-3; carnarvon-place-7 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | top 26 / 17, lane 27 / 20 | sign-off mutants (50e70d0; top again in carnarvon-signoff-2) |
-| coverage, lines and branches | 90% | top 99.8% / 99.3%, lane 99.0% / 98.2% | sign-off coverage (50e70d0) |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | top 26 / 17, lane 27 / 20 | release-1.0 (57b4e67) |
+| coverage, lines and branches | 90% | top 99.8% / 99.3%, lane 99.0% / 98.2% | release-1.0 (57b4e67) |
 
 Closed: the specification and its reviews, the protocol models, the reference
 model, the RTL, the testbench and its checks (hit latency, alignment grid,
 four-state simulation, mutants, coverage), constraints for both modes, both
 floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF PASS,
-the ECO stage, and the hand-off views and readback, tried on the lane.
+the ECO stage, the hand-off views and readback, and release 1.0 (the
+lane signed off, the top open).
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The top: the ECO stage's route, which stopped on pins that the router gave
-  no access point and then stalled at 565 and 689 violations, which its last
-  passes leave alone (carnarvon-eco-1); then
-  its hold, slew and shorts, the
-  clock slew of the link FIFOs' cloned gated-clock branches, drc, lvs and the
-  whole sign-off; on the routed top, the clocks over both levels and flat
-  timing; its hand-off readback; release 1.0.
-- `make signoff` from an empty build is measured to the top's global route
-  only (2 h 14 min, carnarvon-rebuild-10). It goes on from a kept build
-  without redoing a stage whose inputs are unchanged.
+- The top: its ECO stage's route, which stops on pins that the router gives
+  no access point in a routing window and otherwise stalls at 565 and 689
+  violations (carnarvon-eco-1); with it the top's 8 routing violations (2
+  shorts), its drc marker and lvs shorts, hold, slew and the whole sign-off.
+  The clock slew of leaves grouped across a data macro, and the ck_core skew
+  over both levels (151.7 ps at SS), need a change at the tree stage and a
+  new route of the top. The hand-off of a signed-off top.
+- Release 1.0 signs off the lane only. `make signoff` from an empty build is
+  measured to the top's global route only (2 h 14 min, carnarvon-rebuild-10).
+  It goes on from a kept build without redoing a stage whose inputs are
+  unchanged.
 - Weaknesses:
   - The hit latency is counted from admission to the request register. A
     request that waits there first (35 of the 51 hits of the directed cases,
@@ -82,12 +81,10 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's nine runs take about the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 35 min on commit facfab6.
-    The checks on the placed lane now run beside the early checks, which
-    leaves the lane's flow and the early checks in series (554 s and 925 s
-    in that run). The runs on commits d00ca22 and bbfb3a6 passed all 11
-    checks, but at the lowest priority beside the top's route and ECO, so
-    their 76 and 42 minutes are no measure.
+  - CI runs longer than the 20 minutes it aims at: 35 min on commit facfab6
+    unloaded, 24.8 min on commit 57b4e67 beside the release run's sign-off
+    at the lowest priority (11 of 11 checks passed). The lane's flow and the
+    early checks run in series (492 s for the lane's flow in that run).
   - The lane's timing views are written from its database ahead of the ECO,
     which differs from it by one scan-enable buffer.
   - The core reset fans out from one retimed flop (synthesis merges the
@@ -115,6 +112,7 @@ KLayout and rumur (Debian package).
 | `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level: slew, capacitance, setup and hold repaired on the extracted parasitics, the changed nets routed again; sign-off and the hand-off read its database |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make -j2 signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
+| `make signoff HANDOFF_STAGE=final HANDOFF_LANE_STAGE=eco SIGNOFF_FLAGS=--record` | the release run: the top signed off and handed off from its routed stage, the lane from its ECO stage, figures written to runs/signoff.csv |
 | `make scan-shift`, `make fourstate` | the scan shift simulation of every chain, and the four-state simulation of the top |
 | `make flat-timing`, `make clock-report`, `make gray-report`, `make slvt-report` | flat timing across the hierarchy, clock insertion and skew, the Gray-bus page and the SLVT share |
 | `make check-floorplan`, `make pin-access` | the placed databases against the floorplan and scan targets; access points of every scan flop and clock gate pin in both row orientations |
