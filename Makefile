@@ -6,7 +6,7 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: model sim align fourstate lane-final carnarvon-final scan-shift flat-timing clock-report gray-report slvt-report handoff signoff early check-floorplan ci"
+	@echo "targets: model sim lane-sim hit-latency align fourstate lane-final carnarvon-final scan-shift flat-timing clock-report gray-report slvt-report handoff signoff early check-floorplan ci"
 
 # the test command of continuous integration
 .PHONY: ci

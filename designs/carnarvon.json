@@ -105,7 +105,8 @@
       "+test=storm",
       "+test=resets",
       "+test=core_reset",
-      "+test=cases"
+      "+test=cases",
+      "+test=write_batch"
     ],
     "data": [
       "tests/cases",

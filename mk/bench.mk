@@ -23,7 +23,8 @@ BENCH_RUNS = \
 	+test=latency \
 	+test=hazards \
 	+test=storm \
-	+test=cases
+	+test=cases \
+	+test=write_batch
 
 VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_THREADS) \
 	--timescale 1ns/1ps -Wno-fatal

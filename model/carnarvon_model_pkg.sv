@@ -47,21 +47,36 @@ package carnarvon_model_pkg;
     return {1'b1, value};
   endfunction
 
-  // write CRC over the 72 bits of one lane's burst, bit 0 first
-  function automatic logic [7:0] crc8(logic [63:0] beats, logic [7:0] dbi_n);
-    logic [71:0] bits;
+  // write CRC message of one lane's burst, mapped as the DDR4 standard (JESD79-4) maps an x8
+  // device: D[8j+b] is DQ j of beat b and D[64+b] is DBI_n of beat b
+  function automatic logic [71:0] crc_message(logic [63:0] beats, logic [7:0] dbi_n);
+    logic [71:0] message;
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int dq = 0; dq < 8; dq++) begin
+        message[8*dq+beat] = beats[8*beat+dq];
+      end
+      message[64+beat] = dbi_n[beat];
+    end
+    return message;
+  endfunction
+
+  // CRC-8 with x^8 + x^2 + x + 1 from zero, D[71] shifted in first and D[0] last
+  function automatic logic [7:0] crc_of_message(logic [71:0] message);
     logic [7:0] crc;
     logic feedback;
-    bits = {dbi_n, beats};
     crc = 8'h00;
-    for (int i = 0; i < 72; i++) begin
-      feedback = crc[7] ^ bits[i];
+    for (int i = 71; i >= 0; i--) begin
+      feedback = crc[7] ^ message[i];
       crc = {crc[6:0], 1'b0};
       if (feedback) begin
         crc = crc ^ 8'h07;
       end
     end
     return crc;
+  endfunction
+
+  function automatic logic [7:0] crc8(logic [63:0] beats, logic [7:0] dbi_n);
+    return crc_of_message(crc_message(beats, dbi_n));
   endfunction
 
   // every value a line has held, and which of them the DIMM and the emulator may see

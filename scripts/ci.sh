@@ -56,17 +56,20 @@ step flow-lane env FLOW_THREADS=8 make ci-flow
 
   # each project check seen to fail once on a bad input
   step bad-inputs scripts/check_bad_inputs.sh
+
+  # the lane's own bench: write CRC, the drop window after a core reset, arrival times
+  step lane-sim make lane-sim
 ) > /dev/null &
 
 # constraints, exceptions and taps before routing, on every level
 step early env FLOW_THREADS=8 make ci-early
 
 wait
-for name in floorplan-lane scan-shift-lane bad-inputs function-carnarvon function-lane coverage-carnarvon coverage-lane mutants-carnarvon mutants-lane; do
+for name in floorplan-lane scan-shift-lane bad-inputs lane-sim function-carnarvon function-lane coverage-carnarvon coverage-lane mutants-carnarvon mutants-lane; do
   cat "build/ci/${name}.out"
 done
 
 passed=$(grep -l '^pass$' build/ci/*.status | wc -l)
 failed=$(grep -l '^fail$' build/ci/*.status | wc -l)
 echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

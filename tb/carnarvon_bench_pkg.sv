@@ -32,6 +32,13 @@ package carnarvon_bench_pkg;
   localparam int MAX_POSTPONED = 8;
   localparam int INIT_REFRESHES = 9;
 
+  // After a core reset no command comes before t_rfc and this many cycles have passed since
+  // phy_init_done, which covers the longest read latency, the lane spread and the return stages.
+  localparam int START_UP_DRAIN = 64;
+
+  // write buffer depth of the design
+  localparam int WRITE_DEPTH = 52;
+
   // the register ring
   localparam int RING_BYTES = 42;
   localparam int PARAM_BYTES = 24;

@@ -146,6 +146,7 @@ module carnarvon_tb;
   logic [7:0] ring_read[RING_BYTES];
   int trained_latency;
   int earliest_arrival;
+  int init_delay;
 
   // clocks
   initial begin
@@ -496,8 +497,8 @@ module carnarvon_tb;
   endtask
 
   // Evicts the 64 dirty lines of sets 0 to 15, tags 900 to 903. With the step's own victim, the
-  // first 34 write-backs hold 35 slots, one below the drain mark. The other 30 are allocated
-  // together while the batch drains, so that the slots up to the last ones are taken, at the
+  // first 34 write-backs make 35 waiting, one below the batch mark. The other 30 are allocated
+  // together while a batch sends only 16, so that the slots up to the last ones are taken, at the
   // longest write latency and many with bit 4 of the slot number set.
   task automatic write_buffer_burst();
     prefetch(set_line(0, 904), 16);
@@ -615,7 +616,7 @@ module carnarvon_tb;
     rst_emu_n = 1'b1;
     #7;
     rst_core_n = 1'b1;
-    core_cycles(40);
+    core_cycles(init_delay);
     @(negedge ck_core);
     phy_init_done = 1'b1;
   endtask
@@ -633,6 +634,12 @@ module carnarvon_tb;
     end
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
       watchdog_us = 150;
+    end
+
+    // The core reset run raises phy_init_done thousands of cycles after the core reset release,
+    // as integration allows, so that a start-up wait counted from the release would show.
+    if (!$value$plusargs("init_delay=%d", init_delay)) begin
+      init_delay = test_name == "core_reset" ? 2660 : 40;
     end
     emu_period_ns = 4.0;
     ring_period_ns = 20.0;
@@ -652,6 +659,7 @@ module carnarvon_tb;
       "resets": test_resets();
       "core_reset": test_core_reset();
       "cases": test_cases();
+      "write_batch": test_write_batch();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_idle(100);
@@ -1489,6 +1497,97 @@ module carnarvon_tb;
     set_refresh(T_REFI);
   endtask
 
+  // Write-back batches. Every way of 32 sets is made dirty, then each write to a new line of those
+  // sets adds exactly one waiting write-back, and nothing else takes a write-buffer slot. The write
+  // that brings the waiting write-backs to the depth less 16 starts a batch of exactly 16 WR, which
+  // stops at the depth less 32. Two batches run, and a ring update then drains the rest.
+  task automatic test_write_batch();
+    localparam int SETS = 32;
+    localparam int START_MARK = WRITE_DEPTH - 16;
+    localparam int STOP_MARK = WRITE_DEPTH - 32;
+    localparam int BATCHES = 2;
+    int writes_before;
+    int waiting;
+    int expected;
+    int sent;
+    int batch_start;
+    int batch;
+    bit wrong;
+
+    // dirty ways, no victim yet
+    writes_before = count_wr;
+    for (int set = 0; set < SETS; set++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        write_random(set_line(set, 800 + tag));
+      end
+      throttle(2);
+    end
+    wait_idle(40);
+    settled_writes(writes_before, 0, 40, sent);
+    check(sent == 0, $sformatf("write batch: %0d WR with no dirty line evicted", sent));
+
+    // one write-back at a time
+    writes_before = count_wr;
+    waiting = 0;
+    expected = 0;
+    batch = 0;
+    wrong = 0;
+    for (int n = 0; batch < BATCHES && !wrong && n < 2 * START_MARK; n++) begin
+      write_random(set_line(n % SETS, 804 + n / SETS));
+      wait_idle(20);
+      waiting++;
+      if (waiting < START_MARK) begin
+        settled_writes(writes_before, expected, 40, sent);
+        if (sent != expected) begin
+          fail($sformatf("write batch: %0d WR with %0d write-backs waiting, below the batch mark of %0d",
+                         sent - expected, waiting, START_MARK));
+          wrong = 1;
+        end
+      end else begin
+        batch_start = expected;
+        expected += waiting - STOP_MARK;
+        settled_writes(writes_before, expected, 300, sent);
+        note($sformatf("write batch %0d: %0d WR once %0d write-backs wait", batch + 1, sent - batch_start,
+                       waiting));
+        if (sent != expected) begin
+          fail($sformatf("write batch %0d: %0d WR once %0d write-backs wait, expected %0d down to %0d", batch + 1,
+                         sent - batch_start, waiting, expected - batch_start, STOP_MARK));
+          wrong = 1;
+        end
+        waiting = STOP_MARK;
+        batch++;
+      end
+    end
+    check(wrong || batch == BATCHES, $sformatf("write batch: %0d batches, expected %0d", batch, BATCHES));
+
+    // an update drains whatever the marks
+    if (!wrong) begin
+      ring_program();
+      settled_writes(writes_before, expected + waiting, 300, sent);
+      note($sformatf("write batch: %0d WR in the update's drain", sent - expected));
+      check(sent == expected + waiting, $sformatf("write batch: %0d WR in the update's drain, %0d write-backs waited",
+                                                  sent - expected, waiting));
+    end
+  endtask
+
+  // WR commands since a base count, once at least the target has come (or 6000 cycles have passed) and
+  // then none for a quiet time
+  task automatic settled_writes(int base, int target, int quiet_cycles, output int sent);
+    int last;
+    int quiet;
+    for (int waited = 0; count_wr - base < target && waited < 6000; waited++) begin
+      @(posedge ck_core);
+    end
+    last = count_wr;
+    quiet = 0;
+    for (int waited = 0; quiet < quiet_cycles && waited < 6000; waited++) begin
+      @(posedge ck_core);
+      quiet = count_wr == last ? quiet + 1 : 0;
+      last = count_wr;
+    end
+    sent = count_wr - base;
+  endtask
+
   // each reset alone in mid-traffic, with an access in the first cycle after it ends
   task automatic test_resets();
     line_addr_t pool[$];
@@ -1771,11 +1870,17 @@ module carnarvon_tb;
   // runs with 8 * (i mod 16) added to every line address, which keeps its bank group, bank, row and
   // set parity but gives it sets that no earlier case has used, so the cache is empty for it without
   // a core reset. Every sixteenth case, and a case that uses other sets, starts after a core reset
-  // instead.
+  // instead. With +case=PATH only that file is replayed, after a core reset.
   task automatic test_cases();
     int index_file;
     string text;
     string names[$];
+    string path;
+    if ($value$plusargs("case=%s", path)) begin
+      train();
+      run_case(path, 1, 0);
+      return;
+    end
     index_file = $fopen("tb/directed_cases.txt", "r");
     if (index_file == 0) begin
       fail("tb/directed_cases.txt cannot be read");
@@ -1962,7 +2067,9 @@ module carnarvon_tb;
         opcode = opcode_named(words[2]);
         txn = words[3].atoi();
         line = 28'(hex_value(words[4])) + offset;
-        while (link_busy || txn_in_use[txn]) begin
+        // link_busy follows the queue only at ck_emu edges, so a request queued just before is found
+        // by the queue's size instead. A delay counts from that request's acceptance.
+        while (link_busy || txn_in_use[txn] || (delay > 0 && send_queue.size() > 0)) begin
           @(posedge ck_emu);
         end
         while ($realtime < last_request_accepted + delay * core_period_ns) begin

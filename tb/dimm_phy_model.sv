@@ -42,11 +42,18 @@ module dimm_phy_model
 
   localparam int NEVER = -100000;
 
+  // terms of CRC[0] in the standard's write CRC equations for an x8 device
+  localparam int CRC0_TERMS[34] = '{
+    69, 68, 67, 66, 64, 63, 60, 56, 54, 53, 52, 50, 49, 48, 45, 43, 40, 39, 35, 34, 31, 30, 28,
+    23, 21, 19, 18, 16, 14, 12, 8, 7, 6, 0
+  };
+
   int cycle;
   bit armed;
   int reset_edges;
   int reset_cycle;
   bit reset_seen;
+  int init_cycle;
   init_state_t init_state;
   int init_refreshes;
 
@@ -110,6 +117,7 @@ module dimm_phy_model
     reset_edges = 0;
     armed = 0;
     reset_seen = 0;
+    init_cycle = NEVER;
     init_state = INIT_WAIT_PREA;
     init_refreshes = 0;
     for (int b = 0; b < 16; b++) begin
@@ -136,7 +144,36 @@ module dimm_phy_model
     refresh_tick = 0;
     timing_before = device_timing;
     timing_changed = NEVER;
+    check_crc_function();
   end
+
+  // the CRC function against the standard's CRC[0] equation, bit by bit and on random bursts, and
+  // against a known burst (beats 12 34 56 78 9A BC DE F0, DBI_n high, give E1)
+  function automatic void check_crc_function();
+    logic [71:0] message;
+    logic [7:0] crc;
+    logic published;
+    for (int i = 0; i < 72 + 64; i++) begin
+      if (i < 72) begin
+        message = 72'd1 << i;
+      end else begin
+        message = 72'({$urandom(), $urandom(), $urandom()});
+      end
+      published = 1'b0;
+      foreach (CRC0_TERMS[t]) begin
+        published ^= message[CRC0_TERMS[t]];
+      end
+      crc = crc_of_message(message);
+      if (crc[0] != published) begin
+        fail($sformatf("DIMM: CRC[0] of message %h is %b, the published equation gives %b", message, crc[0],
+                       published));
+      end
+    end
+    crc = crc8(64'hf0de_bc9a_7856_3412, 8'hff);
+    if (crc != 8'he1) begin
+      fail($sformatf("DIMM: CRC of the burst 12 34 56 78 9A BC DE F0 is %h, expected e1", crc));
+    end
+  endfunction
 
   function automatic void rule(int since, int limit, string name, string command);
     count_timing_checks++;
@@ -220,9 +257,15 @@ module dimm_phy_model
       return;
     end
     if (init_state == INIT_WAIT_PREA) begin
+      if (cycle - init_cycle < T_RFC + START_UP_DRAIN) begin
+        fail($sformatf("DIMM: %s at cycle %0d, %0d cycles after phy_init_done with the core out of reset, %0d at the least",
+                       command, cycle, cycle - init_cycle, T_RFC + START_UP_DRAIN));
+      end
       if (command != "PREA") begin
         fail($sformatf("DIMM: %s at cycle %0d before the PREA that must follow reset", command, cycle));
       end else begin
+        note($sformatf("DIMM: start-up PREA at cycle %0d, %0d cycles after phy_init_done with the core out of reset",
+                       cycle, cycle - init_cycle));
         init_state = INIT_REFRESH;
         init_refreshes = 0;
       end
@@ -271,6 +314,11 @@ module dimm_phy_model
   always @(posedge ck_core) begin
     cycle++;
     count_core_cycles = cycle;
+
+    // the start-up wait counts from phy_init_done seen with the core reset released
+    if (rst_core_n && phy_init_done && init_cycle == NEVER) begin
+      init_cycle = cycle;
+    end
     if (!rst_core_n) begin
       reset_edges++;
     end else begin
@@ -601,6 +649,7 @@ module dimm_phy_model
   always @(negedge rst_core_n) begin
     reset_cycle = cycle;
     reset_seen = 1;
+    init_cycle = NEVER;
     init_state = INIT_WAIT_PREA;
     init_refreshes = 0;
   end

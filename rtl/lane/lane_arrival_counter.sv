@@ -13,9 +13,10 @@ module lane_arrival_counter (
   logic       start;
   logic       arrived;
 
-  // only a read issued with none in flight is timed
+  // Only a read issued with none in flight is timed. It ends on the next word that leaves
+  // the elastic buffer, whether that word is kept or dropped.
   assign start = issue & ~expected & ~measuring & ~flush;
-  assign arrived = pop_valid & expected;
+  assign arrived = pop_valid;
 
   always_ff @(posedge ck_core) begin
     if (!rst_n || flush) begin

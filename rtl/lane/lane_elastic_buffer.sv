@@ -14,7 +14,7 @@ module lane_elastic_buffer (
 );
 
   localparam int ENTRIES = 16;
-  localparam int SETTLE_CYCLES = 8;
+  localparam int SETTLE_CYCLES = 21;
 
   logic [35:0] stored [ENTRIES];
   logic [4:0]  write_pointer;
@@ -28,7 +28,7 @@ module lane_elastic_buffer (
   logic [3:0]  read_gray;
   logic [4:0]  write_gray_sync;
   logic [4:0]  write_binary;
-  logic [3:0]  settle;
+  logic [4:0]  settle;
   logic        drain;
   logic        empty;
   logic        pop;
@@ -94,18 +94,18 @@ module lane_elastic_buffer (
     end
   end
 
-  // The rck side enters and leaves reset a few cycles after the core side does, so for
-  // SETTLE_CYCLES after a core reset the read pointer only follows the write pointer and
-  // no stale entry is read.
+  // The read pointer only follows the write pointer for SETTLE_CYCLES after a core reset. A
+  // word reaches write_binary about five cycles after it arrives, so every word of the first 16
+  // cycles is passed over, one cycle more than the first 15 in case a synchronizer samples late.
   always_ff @(posedge ck_core) begin
     if (!rst_n) begin
-      settle <= 4'(SETTLE_CYCLES);
-    end else if (settle != 4'd0) begin
-      settle <= settle - 4'd1;
+      settle <= 5'(SETTLE_CYCLES);
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
     end
   end
 
-  assign drain = flush | (settle != 4'd0);
+  assign drain = flush | (settle != 5'd0);
   assign empty = read_pointer == write_binary;
   assign pop = ~empty & ~drain & ~stall;
   assign read_pointer_next = drain ? write_binary : read_pointer + {4'd0, pop};

@@ -5,12 +5,13 @@ module lane_write_crc (
   output logic [7:0]  crc
 );
 
-  // CRC-8 (x^8 + x^2 + x + 1, zero start), message bit 0 shifted in first
+  // CRC-8 (x^8 + x^2 + x + 1, zero start) over D[71:0] of the x8 write CRC mapping, where
+  // D[8j+b] is DQ j of beat b and D[64+b] is DBI_n of beat b, D[71] shifted in first
   function automatic logic [7:0] crc_of(input logic [71:0] message);
     logic [7:0] remainder;
     logic       feedback;
     remainder = 8'd0;
-    for (int index = 0; index < 72; index++) begin
+    for (int index = 71; index >= 0; index--) begin
       feedback = remainder[7] ^ message[index];
       remainder = {remainder[6:0], 1'b0} ^ {5'd0, feedback, feedback, feedback};
     end
@@ -30,6 +31,20 @@ module lane_write_crc (
     return taps;
   endfunction
 
+  // one word of four beats in its place of the message, beat offset 0 or 4
+  function automatic logic [71:0] message_of(input logic [31:0] word, input logic [3:0] word_dbi_n,
+                                             input int offset);
+    logic [71:0] message;
+    message = '0;
+    for (int beat = 0; beat < 4; beat++) begin
+      for (int lane_bit = 0; lane_bit < 8; lane_bit++) begin
+        message[8 * lane_bit + beat + offset] = word[8 * beat + lane_bit];
+      end
+      message[64 + beat + offset] = word_dbi_n[beat];
+    end
+    return message;
+  endfunction
+
   localparam logic [575:0] TAPS = crc_taps();
 
   logic [71:0] first_message;
@@ -37,8 +52,8 @@ module lane_write_crc (
   logic [7:0]  first_part;
   logic [7:0]  second_part;
 
-  assign first_message = {4'd0, dbi_n, 32'd0, data};
-  assign second_message = {dbi_n, 4'd0, data, 32'd0};
+  assign first_message = message_of(data, dbi_n, 0);
+  assign second_message = message_of(data, dbi_n, 4);
 
   // The CRC is linear with a zero start, so the part of each word is computed from the
   // output register in the cycle that word is driven, and the two parts are added.

@@ -209,8 +209,9 @@ module sched_refresh
           wait_count <= spacing(16'(params_active.t_mod));
           after_wait <= IDLE;
         end
+        // the start-up wait counts only once phy_init_done is seen
         default: begin
-          if (wait_count != 16'd0) begin
+          if ((wait_count != 16'd0) & ((state != START) | phy_init_done)) begin
             wait_count <= wait_count - 16'd1;
           end
         end

@@ -73,7 +73,8 @@ module sched_write_table #(
   logic                          release_now;
   logic [5:0]                    released_slot;
 
-  logic [COUNT_BITS-1:0]         free_count;
+  logic [COUNT_BITS-1:0]         unsent_count;
+  logic [COUNT_BITS-1:0]         unsent_next;
   logic [COUNT_BITS-1:0]         available;
   logic [COUNT_BITS-1:0]         available_next;
 
@@ -322,20 +323,24 @@ module sched_write_table #(
   // slot counts: every wb_alloc uses a slot reserved earlier
   assign available_next = available - COUNT_BITS'(wb_reserve) + COUNT_BITS'(wb_release) + COUNT_BITS'(release_now);
 
+  // Write-backs not yet moved towards the queue. A slot stays in use until its burst has left
+  // the lanes, well after its WR, so the batch marks count these instead of slots in use.
+  assign unsent_next = unsent_count + COUNT_BITS'(wb_alloc) - COUNT_BITS'(select_valid);
+
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      free_count <= COUNT_BITS'(WRITE_DEPTH);
+      unsent_count <= '0;
       available <= COUNT_BITS'(WRITE_DEPTH);
       wb_can_reserve <= 1'b0;
       drain <= 1'b0;
     end else begin
-      free_count <= free_count - COUNT_BITS'(wb_alloc) + COUNT_BITS'(release_now);
+      unsent_count <= unsent_next;
       available <= available_next;
       wb_can_reserve <= (available_next != '0) & ~flush;
-      // writes drain from WRITE_DEPTH - 16 slots in use down to WRITE_DEPTH - 32
-      if (flush | (free_count <= COUNT_BITS'(16))) begin
+      // a batch of 16 writes, from WRITE_DEPTH - 16 write-backs waiting down to WRITE_DEPTH - 32
+      if (flush | (unsent_next >= COUNT_BITS'(WRITE_DEPTH - 16))) begin
         drain <= 1'b1;
-      end else if (free_count >= COUNT_BITS'(32)) begin
+      end else if (unsent_next <= COUNT_BITS'(WRITE_DEPTH - 32)) begin
         drain <= 1'b0;
       end
     end

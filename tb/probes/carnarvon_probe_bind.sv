@@ -1,6 +1,8 @@
 bind cache hit_latency_check hit_check (
   .clock(clock),
   .rst_n(rst_n),
+  .loaded(c0.valid),
+  .loaded_txn(c0.txn),
   .admitted(c0.valid && admit),
   .admitted_txn(c0.txn),
   .response_loaded(entry_done),

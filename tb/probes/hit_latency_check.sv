@@ -5,6 +5,8 @@ module hit_latency_check
 (
   input logic       clock,
   input logic       rst_n,
+  input logic       loaded,
+  input logic [7:0] loaded_txn,
   input logic       admitted,
   input logic [7:0] admitted_txn,
   input logic       response_loaded,
@@ -18,6 +20,17 @@ module hit_latency_check
   // its replay, which passes the request register again and hits the filled line.
   localparam int LIMIT = 7;
 
+  // The same hit is also counted from the first cycle in which the request register holds it, so
+  // that a wait at C0 is included. A link request displaced by a replay keeps its first load. This
+  // count is reported and not asserted here, since a hit that waits at C0 exceeds the limit.
+  longint loaded_at[256];
+  longint admitted_from[256];
+  int from_load_worst = 0;
+  int from_load_over = 0;
+  longint from_load_worst_txn = -1;
+  realtime from_load_worst_time = 0;
+  int from_load;
+
   longint cycle = 0;
   longint admitted_at[256];
   bit header_open;
@@ -28,6 +41,8 @@ module hit_latency_check
     hit_probe = 1;
     foreach (admitted_at[txn]) begin
       admitted_at[txn] = -1;
+      loaded_at[txn] = -1;
+      admitted_from[txn] = -1;
     end
   end
 
@@ -38,6 +53,8 @@ module hit_latency_check
       header_open = 0;
       foreach (admitted_at[txn]) begin
         admitted_at[txn] = -1;
+        loaded_at[txn] = -1;
+        admitted_from[txn] = -1;
       end
     end else begin
 
@@ -54,9 +71,22 @@ module hit_latency_check
           fail("hit latency: a last word in the response register without its read header");
         end else if (admitted_at[open_txn] >= 0) begin
           latency = int'(cycle - admitted_at[open_txn]);
+          from_load = int'(cycle - admitted_from[open_txn]);
           hit_count++;
           if (latency > hit_latency_worst) begin
             hit_latency_worst = latency;
+          end
+          if (from_load > from_load_worst) begin
+            from_load_worst = from_load;
+            from_load_worst_txn = open_txn;
+            from_load_worst_time = $realtime;
+          end
+          if (from_load > LIMIT) begin
+            from_load_over++;
+          end
+          if ($test$plusargs("hit_trace")) begin
+            $display("[%0.3f ns] hit: transaction %0d, %0d cycles from first load, %0d from admission", $realtime,
+                     open_txn, from_load, latency);
           end
           if (latency > LIMIT) begin
             fail($sformatf("hit latency: transaction %0d holds its last word in the response register %0d cycles after its admission, over the limit of %0d",
@@ -66,10 +96,25 @@ module hit_latency_check
         header_open = 0;
       end
 
-      // A number can be reused once its response is out, so admissions are taken after the responses.
+      // A number can be reused once its response is out, so loads and admissions are taken after
+      // the responses.
+      if (loaded && loaded_at[loaded_txn] < 0) begin
+        loaded_at[loaded_txn] = cycle;
+      end
       if (admitted) begin
         admitted_at[admitted_txn] = cycle;
+        admitted_from[admitted_txn] = loaded_at[admitted_txn];
+        loaded_at[admitted_txn] = -1;
       end
+    end
+  end
+
+  final begin
+    if (hit_count > 0) begin
+      $display("hit latency from first load: worst %0d cycles, transaction %0d with its last word at %0.3f ns",
+               from_load_worst, from_load_worst_txn, from_load_worst_time);
+      $display("FIGURE hit_latency_from_load_cycles %0d", from_load_worst);
+      $display("FIGURE hits_over_limit_from_load %0d", from_load_over);
     end
   end
 
