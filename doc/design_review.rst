@@ -88,9 +88,9 @@ the pipeline model, which must then end with a counterexample.
        so the next PREA broke tRFC, tRAS or tWR. The refresh debt was lost, read
        bursts in flight arrived after the reset, and stale tags could hit.
      - serious
-     - After a core reset the tags are invalidated, the core waits out tRFC and
-       the longest read latency, and sends PREA and nine REF before admitting
-       requests. Lanes drop words that no read expects. Macros are disabled in
+     - After a core reset the tags are invalidated, the core waits t_rfc plus
+       64 cycles from ``phy_init_done``, and sends PREA and nine REF before
+       admitting requests. Lanes drop words that no read expects. Macros are disabled in
        scan mode.
      - ``test=core_reset`` with the DIMM model's timing checks, four-state
        simulation after reset (``make fourstate``: core resets in the cycle of an

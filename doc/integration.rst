@@ -179,8 +179,9 @@ is given in the interface specification. At power-up the usual order is:
 
 The core admits requests once its start-up sequence is done, which ring status bit
 0 shows. Requests sent earlier wait in the link. A core reset returns the parameters
-in use to the ring defaults. The update registers keep their values, and one
-``ring_update`` pulse after each core reset sends them again.
+in use to the ring defaults. The update registers keep their values, and a
+``ring_capture`` pulse and then a ``ring_update`` pulse after each core reset send
+them again.
 
 Register ring
 -------------
@@ -192,7 +193,7 @@ for register 41 of the last channel in the chain is shifted in first.
 
 To program the parameters:
 
-1. pulse ``ring_capture`` to load the ring with the values now in use
+1. pulse ``ring_capture`` to load the ring with the values last sent
 2. shift the whole chain once, driving the new bytes on ``ring_din`` and reading the
    old ones on ``ring_dout``
 3. pulse ``ring_update``

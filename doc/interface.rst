@@ -264,7 +264,8 @@ Lane ports
 
 The PHY ports are on the lane's south edge and the core ports on its north edge.
 ``core_rst_n`` is the top's synchronized core reset and is a synchronous input of
-the lane.
+the lane. The lane's outputs show their idle values within three cycles after
+``core_rst_n`` is sampled low, ``phy_wr_en`` from the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +345,7 @@ the lane.
      - out
      - 1
      - ck_core
-     - an expected word was missing when the read delay slot fired
+     - the deskew FIFO was empty when the read delay slot fired
    * - core_wb_load
      - in
      - 1
@@ -449,17 +450,19 @@ The deskew FIFO takes words from the elastic buffer only while it has room, and 
 elastic buffer holds the rest, so a lane stores up to 24 words between arrival and
 pop. The elastic buffer stops popping while seven words are committed to the deskew
 FIFO. A stream of reads, one word per cycle, is served correctly when
-A + 3 <= L <= A + 15 on every lane. Outside these bounds the read data and
+A + 3 <= L <= A + 14 on every lane. Outside these bounds the read data and
 ``core_rd_error`` are not specified, and no other port transfer is affected.
 
 If the deskew FIFO is empty when the read delay slot fires for word 0, word 1 or
 both, ``core_rd_error`` is high and ``core_rd_valid`` low in the cycle of each
-missing word. A word that leaves the elastic buffer while no read presented to the
-lane is still waiting for its delay slot to fire is dropped.
+missing word. A read presented in cycle c waits from cycle c+1 to cycle c+L-1, in
+which the delay slot fires for its word 0. A word that leaves the elastic buffer while
+a read waits is kept, in cycle c+L-1 too, and any other word is dropped.
 
-``core_rd_flush`` high for one cycle empties the deskew FIFO, moves the elastic
-buffer's read pointer to the synchronized write pointer, clears every token of the
-read delay slot and sets the count of expected words to zero. A read can be
+``core_rd_flush`` high for one cycle empties the deskew FIFO and moves the elastic
+buffer's read pointer to the synchronized write pointer. A flush cancels every read
+still waiting and word 1 of a read whose word 0 fired in the cycle before, and their
+slots then raise neither ``core_rd_valid`` nor ``core_rd_error``. A read can be
 presented in the cycle after the flush. The flush may be given only while the
 elastic buffer holds at most one word, since the read pointer's Gray code would
 otherwise change in several bits at once. The top flushes only after waiting out
@@ -508,13 +511,15 @@ that the top keeps, and that a lane bench must keep, are:
 - two ``core_wr_issue`` pulses are at least 2 cycles apart, and 3 with CRC on
 - a slot is loaded again no earlier than cycle c+W+3 of its last write
 
-The CRC is the CRC-8 with polynomial x^8 + x^2 + x + 1 and initial value 0, taken
-over 72 bits, first bits 0 to 7 of beat 0, then those of beats 1 to 7 in turn, and
-last the DBI_n bits of beats 0 to 7. Data and DBI_n bits are taken as driven, after DBI
-inversion, and the DBI_n bits count as 1 with write DBI off. The bits are fed one at
-a time into an 8-bit register. Each step takes the feedback as register bit 7
-exclusive-or the input bit, shifts the register left by one, and inverts bits 2, 1
-and 0 when the feedback is 1. Bit i of the result is driven on DQ bit i of beat 8.
+The CRC follows the write CRC data bit mapping for x8 devices of the JEDEC standard
+"DDR4 SDRAM" (JESD79-4). It is the CRC-8 with polynomial x^8 + x^2 + x + 1 and
+initial value 0 over 72 bits D[71:0], where D[8j+b] is DQ j (bit j of the beat) in
+beat b and D[64+b] is DBI_n of beat b. Data and DBI_n bits are taken as driven, after
+DBI inversion, and the DBI_n bits count as 1 with write DBI off. Fed serially into an
+8-bit register, D[71] goes first and D[0] last. Each step takes the feedback as
+register bit 7 exclusive-or the input bit, shifts the register left by one, and
+inverts bits 2, 1 and 0 when the feedback is 1. Bit i of the result is driven on DQ
+bit i of beat 8.
 
 DRAM commands
 -------------
@@ -615,19 +620,26 @@ Timing rules
 ~~~~~~~~~~~~
 
 Every DRAM timing the scheduler keeps is a ring register, counted in core cycles
-(two DRAM clocks) and listed in `Register ring`_. Besides those, tCCD_S is fixed at
-2 cycles and the burst length at 8 (10 with write CRC). The data of a WR sent in
-cycle t ends at the DIMM in cycle t + W + 6, or t + W + 7 with write CRC on, which
-is CWL + 2 cycles after the WR at the assumed PHY. An RD to the same bank group
-follows after at least t_wtr_l more cycles, an RD to another group after t_wtr_s,
-and a PRE of the bank after t_wr. Two column commands of the same kind are never
-sent in consecutive cycles.
+(two DRAM clocks) and listed in `Register ring`_. Every timing value is at least 1.
+Besides those, tCCD_S is fixed at 2 cycles and the burst length at 8 (10 with write
+CRC). The data of a WR sent in cycle t ends at the DIMM in cycle t + W + 6, or
+t + W + 7 with write CRC on, which is CWL + 2 cycles after the WR at the assumed
+PHY. An RD to the same bank group follows after at least t_wtr_l more cycles,
+an RD to another group after t_wtr_s, and a PRE of the bank after t_wr. Two column
+commands of the same kind are never sent in consecutive cycles.
 
 A refresh falls due every t_refi cycles, counted from the end of the start-up
-sequence. The scheduler refreshes when it owes a REF and no row hit is queued, and
-postpones the REF otherwise. Once it owes eight it refreshes before any other
-command, and it never owes more than nine. A refresh closes every bank with PREA,
-waits t_rp, and sends every REF owed, t_rfc apart.
+sequence. A new t_refi applies to the interval already running. The scheduler
+refreshes when it owes a REF and no row hit is queued, and postpones the REF
+otherwise. Once it owes eight it refreshes after at most one more command from the
+queue, and after an MRS that already waits for the drained point. A refresh closes
+every bank with PREA, waits t_rp, and sends every REF owed, t_rfc apart.
+
+The scheduler never owes more than nine REF, and every refresh ends, when t_refi is
+greater than t_rfc and at least half the longest time from owing eight to the next
+REF. That time is at most L + 2D + 2 t_rp + t_mod + 17 cycles, where
+D = max(t_ras, t_rtp, W + 7 + t_wr) is the longest that one command holds back a
+PREA. With the reset values the least t_refi is therefore 441.
 
 An MRS is sent only with every bank closed, and the scheduler sends PREA first when
 a bank is open. The DBI and CRC flags of the ring must agree with the DIMM's mode
@@ -635,10 +647,10 @@ registers (read and write DBI in MR5, write CRC in MR2). A flag is therefore cha
 in the same update as the MRS that changes its mode register, and both take effect
 at the same drained point.
 
-After a core reset the scheduler waits for ``phy_init_done``, invalidates all 64
-rows of every tag macro, and waits t_rfc and the longest read latency with every
-bank timer at its maximum. It then sends PREA, waits t_rp, and sends nine REF, t_rfc
-apart, because the refresh debt at the reset is unknown. This is the start-up
+After a core reset the core invalidates all 64 rows of every tag macro. The
+scheduler starts every bank timer at its maximum and waits t_rfc plus 64 cycles,
+counted from ``phy_init_done``. It then sends PREA, waits t_rp, and sends nine REF,
+t_rfc apart, because the refresh debt at the reset is unknown. This is the start-up
 sequence, and it ends t_rfc after the ninth REF. ``phy_init_done`` must stay 1 until
 the next core reset.
 
@@ -674,8 +686,8 @@ latencies must be programmed to match a different DIMM or PHY.
      - ``core_rd_issue`` and ``core_wr_issue`` reach every lane pin 2 cycles after
        the command is on ``phy_ca_*``
    * - PHY read delay
-     - lane k's two words leave the PHY on rck k from 2 + d_k cycles after the DIMM
-       drives the data, CL after the RD
+     - for lane k, both words of every RD leave the PHY on rck k, in order, from
+       2 + d_k cycles after the DIMM drives the data, CL after the RD
    * - lane spread
      - d_k is between 0 and 6 cycles (6 excluded), with an independent and
        random rck phase on every lane
@@ -712,7 +724,8 @@ by four data beats, the fourth with ``emu_req_last`` 1.
      - returned in the response
    * - 19 to 16
      - prefetch count
-     - number of lines minus one, so a prefetch covers lines A to A+count
+     - number of lines minus one, so a prefetch covers lines A to A+count,
+       ignored in a read or a write
    * - 59 to 32
      - line address A
      -
@@ -721,8 +734,9 @@ by four data beats, the fourth with ``emu_req_last`` 1.
      - ignored
 
 Data beat i (0 to 3) holds line bytes 16i to 16i+15, with byte n of the beat in bits
-8n+7 to 8n. The transaction number is not checked. The emulator may reuse a number
-once the response to it has arrived, or after a link reset.
+8n+7 to 8n. A prefetch past line 2^28 - 1 wraps to line 0. The transaction number
+is not checked. The emulator may reuse a number once the response to it has
+arrived, or after a link reset.
 
 Responses
 ~~~~~~~~~
@@ -771,7 +785,8 @@ prefetch header with last 0, or a write with last before its fourth data beat), 
 framing error. The block discards beats up to and including the next beat with
 ``emu_req_last`` 1, answers with an error response and executes nothing. The error
 response carries the opcode, transaction number and line address of the first
-discarded beat, and it can pass or follow any other response.
+discarded beat, and it can pass or follow any other response. For a write, the first
+discarded beat is its header.
 
 Order
 ~~~~~
@@ -839,7 +854,8 @@ order is correct and the testbench must accept each.
      - The fill's cycles are booked when its RD is sent and are never moved. The
        hit waits at admission until its two cycles are free in every way. The
        scheduler holds back RDs whose fills would take the next free pair while a
-       read or write waits, which limits the wait to one read latency.
+       read or write waits. An RD picked in the cycle in which the request reaches
+       the request register is still sent, so the wait is at most L + 3 cycles.
    * - a dirty victim's read-out and the fill of its way
      - A read or write miss reads its dirty victim in its own data cycles. A
        prefetch's dirty victim is read out in the next free pair of cycles of its
@@ -858,8 +874,8 @@ order is correct and the testbench must accept each.
      - Space is reserved at admission, and no request is dropped or stalls in the
        pipeline after it has been admitted. A full resource holds admission.
    * - a refresh against queued row hits
-     - The REF is postponed while row hits are queued, up to eight, and then sent
-       before any other command.
+     - The REF is postponed while row hits are queued, until eight are owed, and
+       then sent as given under `Timing rules`_.
    * - a ring update against traffic
      - New latencies, DBI and CRC settings and an MRS take effect only at the
        drained point described under `Register ring`_. Admission stops while the
@@ -879,8 +895,9 @@ inputs act at a rising edge of ck_ring as follows.
    the old register 41 - n.
 
 ``ring_capture``
-   Registers 0 to 23 are loaded from the update registers and registers 24 to 41
-   from the status registers. A capture overrides a shift in the same cycle.
+   Registers 0 to 23 are loaded from the update registers as they stand before the
+   edge, and registers 24 to 41 from the status registers. A capture overrides a
+   shift in the same cycle.
 
 ``ring_update``
    Registers 0 to 23, as they stand before the edge, are copied into the update
@@ -1012,8 +1029,8 @@ They are read only, and bytes shifted into them are lost at the next capture.
    * - 41
      - status
      - 0
-     - bit 0 start-up sequence done, bit 1 recovering from a read error, bit 2
-       drained with no command in flight
+     - bit 0 start-up sequence done, bit 1 recovering from a read error, bit 2 no
+       RD or WR in flight and every delay slot empty, at any time
 
 The reset column gives the value after a ring reset. Bits that no field uses
 (byte 18 bits 7 and 6, byte 19 bits 7 to 5, byte 20 bits 7 to 4 and byte 23 bits 7
@@ -1068,16 +1085,21 @@ behind it is in reset, and no output shows a command or a valid beat then. In
    * - rck domains
      - A lane's rck logic is reset by the core reset through its own synchronizer.
      - Words that arrive on ``phy_rd_*`` while a lane's rck side is in reset,
-       and in the first 15 cycles after its core reset ends, are dropped.
+       and in the first 15 cycles after its core reset ends, are dropped. Words
+       that arrive from the 18th cycle on are handled as in normal operation.
 
 A beat can still be transferred on the link at the first three rising edges of
 ck_emu after ``rst_core_n`` or ``rst_emu_n`` falls, and it is lost with the FIFO.
 From the fourth edge, ``emu_req_ready`` and ``emu_rsp_valid`` are 0. They rise only
 after both ``rst_core_n`` and ``rst_emu_n`` have been released and each side has
-seen the other's release, within 20 ck_emu cycles of the later release. A write that was
-accepted but not acknowledged before a reset may or may not have taken effect, and
-a read of its line afterwards returns either value. A line whose write-back burst
-was on the pins when ``rst_core_n`` was asserted has undefined contents in the DIMM.
+seen the other's release, within 20 ck_emu cycles of the later release. The emulator
+then drops the request it is sending, whose beats are lost, and starts again with a
+header once the link reopens.
+
+A write that was accepted but not acknowledged before a reset may or may not have
+taken effect, and a read of its line afterwards returns either value. A line whose
+WR was sent and whose burst had not ended on the pins when ``rst_core_n`` was
+asserted has undefined contents in the DIMM.
 
 Scan
 ----

@@ -250,10 +250,12 @@ Hit pipeline
 ~~~~~~~~~~~~
 
 A read hit is admitted to the core-side request register in C0, and the response
-register holds its read header in C5, word 0 in C6 and its last word in C7. The hit
-therefore takes 7 cycles, which meets the limit of 7 with no margin. Nothing after C0
-can stall, and the response register's loads are booked at admission, so every read
-hit takes exactly 7 cycles. A read miss is answered by its replay, which passes C0
+register holds its read header in C5, word 0 in C6 and its last word in C7. Nothing
+after C0 can stall, and the response register's loads are booked at admission, so
+every read hit takes exactly 7 cycles from its admission. That meets the limit of 7
+with no margin only for a hit admitted in its first cycle at C0. A hit that waits at C0
+for its data cycles (see Admission) takes up to L + 3 cycles more, so the limit is
+missed. A read miss is answered by its replay, which passes C0
 again and hits the filled line with the same timing. In the table a macro reads or writes at the end of
 the cycle from its pin registers, which were loaded in the cycle before, and a
 register that is loaded or registered takes its new value at the end of the cycle.
@@ -362,8 +364,9 @@ A read or write miss reads its dirty victim in its own C3 and C4. Only a prefetc
 dirty victim is read out separately, in the next free pair of its way at least seven
 cycles ahead, one victim at a time, and the prefetch's RD is not sent before that
 read. While a read or a write waits at C0 for its data
-cycles, the scheduler sends no RD whose fill would take the next free pair. A
-waiting request is thus admitted within one read latency.
+cycles, the scheduler sends no RD whose fill would take the next free pair. The
+hold reaches the scheduler a cycle late, so an RD picked in the request's first cycle
+at C0 is still sent, and a waiting request is admitted within L + 3 cycles.
 
 Tag order and pinning
 ~~~~~~~~~~~~~~~~~~~~~
@@ -464,22 +467,24 @@ The deskew FIFO takes words from the elastic buffer only while it has room, and 
 elastic buffer's 16 entries hold the rest, 24 words in all. The elastic buffer stops
 popping while seven words are committed to the deskew FIFO, and its write side
 counts a word as stored until the read pointer has come back through its
-synchronizer. With both limits, a stream is served with L up to 15 cycles after the
-lane's arrival. The elastic
-buffer is otherwise read as soon as the synchronized write pointer shows a word. The
-rule and the training are given in the interface specification.
+synchronizer. With both limits, a stream is served with L up to 14 cycles after the
+lane's arrival. The elastic buffer is otherwise read as soon as the synchronized
+write pointer shows a word. The rule and the training are given in the interface
+specification.
 
 Write buffer
 ~~~~~~~~~~~~
 
 A dirty victim takes one write-buffer slot in every lane, reserved at C0. The slot
 stays taken until the burst has left the lane, three cycles after the write latency.
-Writes drain in batches. A batch starts when the occupied slots reach the depth less
-16, which leaves room for as many write-backs as the command queue holds, and stops
-at the depth less 32, after 16 writes. A batch then spends 32 cycles on data against
-about 22 on the read-to-write and write-to-read turnarounds. At the depth of 52 the
-marks are 36 and 20. A write-back that an RD of its line waits for is sent
-whatever the marks.
+Writes drain in batches, and the batch marks count only the write-backs not yet
+moved towards the DIMM, from the allocation of their slot until their WR is chosen
+for the command queue. A slot stays taken long after its WR, and counting every
+taken slot would keep a batch going on writes already sent. A batch starts when
+these write-backs reach the depth less 16 and stops at the depth less 32, after 16
+writes. It then spends 32 cycles on data against about 22 on the read-to-write and
+write-to-read turnarounds. At the depth of 52 the marks are 36 and 20. A write-back
+that an RD of its line waits for is sent whatever the marks.
 
 Scheduler
 ---------
@@ -1069,7 +1074,8 @@ response against the reference model.
    * - ``test=resets``
      - each reset alone in mid-traffic, and an access in the first cycle after it
    * - ``test=core_reset``
-     - core resets right after REF, ACT and WR with reads outstanding
+     - core resets right after REF, ACT and WR with reads outstanding, and a first
+       ``phy_init_done`` 2,660 cycles after the core reset is released
    * - ``test=latency``
      - training, a read latency one cycle short and then correct, fills under hits
        at the shortest and the longest latency, and malformed requests
@@ -1080,6 +1086,21 @@ response against the reference model.
    * - ``test=cases``
      - the directed cases of the test inputs, most of them counterexamples of the
        protocol models
+   * - ``test=write_batch``
+     - dirty victims added one at a time until write-back batches start, each of
+       which must send 16 WR and leave 20 waiting, then the drain of a ring update
+
+The DIMM model checks the write CRC with its own CRC function, which it checks
+against the standard's CRC[0] equation at start, and it checks that no command
+comes earlier than t_rfc plus 64 cycles after ``phy_init_done``.
+
+A lane bench (``make lane-sim``) drives one lane alone at nine rck phases, among
+them phases within 3 ps of a ck_core edge. It checks the write CRC of directed and
+random bursts against the standard's mapping, with write DBI off and on, the drop
+of words that arrive up to 15 cycles after a core reset while a read issued in the
+first cycle gets its own words, and the arrival time after a read whose words come
+after both its delay slots have fired. Every run also checks ordinary reads and
+writes against the lane timing contract.
 
 A separate alignment run, outside the sign-off bench, gives every lane a free random
 rck phase and an arrival spread over six cycles, and checks at the data macros' pins
