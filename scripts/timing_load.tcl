@@ -100,20 +100,6 @@ set ::clock_tree_built 1
 source constraints/$top/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Inside each lane, rck and ck_core are asynchronous: the lane's constraints bound every path
-# between them to 1 ns of data delay, with no hold check (constraints/lane/func.sdc and
-# shift.sdc). The top's constraints time the lanes by their views and bound only the ck_core
-# to rck direction (the core reset), so flat timing gives each lane's clock the lane's own
-# exceptions in both directions. rck0 to rck7 clock nothing outside their lanes.
-if {$top eq "carnarvon"} {
-  foreach lane {0 1 2 3 4 5 6 7} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rck$lane] -to [get_clocks ck_core]
-    set_false_path -hold -from [get_clocks rck$lane] -to [get_clocks ck_core]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks rck$lane]
-    set_false_path -hold -from [get_clocks ck_core] -to [get_clocks rck$lane]
-  }
-}
-
 # The SDC's set_load comes after the SPEF, and such a load is timed wrongly until the SPEF is
 # read again.
 read_parasitics

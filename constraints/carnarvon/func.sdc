@@ -120,10 +120,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clo
 # asynchronous pair, as above
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_ring]
 
-# Each lane takes the core reset into its rck domain through its own reset synchronizer, which
-# the lane's constraints bound, so the top bounds the path to the lane pin the same way.
+# rck k and ck_core are asynchronous inside lane k. Every path between them is the elastic
+# buffer's Gray pointers, a word read after its pointer is synchronized, or the core reset into
+# the rck reset synchronizer, so each is bounded to 1 ns of data delay and has no hold check,
+# as in the lane's own constraints.
 foreach lane {0 1 2 3 4 5 6 7} {
-  # core reset into the lane's rck reset synchronizer
+  # asynchronous pair, as above
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks rck$lane] -to [get_clocks ck_core]
+  # asynchronous pair, as above
+  set_false_path -hold -from [get_clocks rck$lane] -to [get_clocks ck_core]
+  # asynchronous pair, as above
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks rck$lane]
   # asynchronous pair, as above
   set_false_path -hold -from [get_clocks ck_core] -to [get_clocks rck$lane]

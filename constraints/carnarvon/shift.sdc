@@ -103,3 +103,16 @@ set_false_path -hold -from [get_clocks ck_ring] -to [get_clocks ck_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_ring]
 # asynchronous pair, as above
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_ring]
+
+# rck k and ck_core stay asynchronous in shift inside lane k, and no chain crosses between
+# them, so the lanes' crossings keep their 1 ns bound and have no hold check.
+foreach lane {0 1 2 3 4 5 6 7} {
+  # asynchronous pair, as above
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks rck$lane] -to [get_clocks ck_core]
+  # asynchronous pair, as above
+  set_false_path -hold -from [get_clocks rck$lane] -to [get_clocks ck_core]
+  # asynchronous pair, as above
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks rck$lane]
+  # asynchronous pair, as above
+  set_false_path -hold -from [get_clocks ck_core] -to [get_clocks rck$lane]
+}
