@@ -41,6 +41,9 @@ export MAX_ROUTING_LAYER = M7
 # went from +15 to -154 ps of hold (carnarvon-grt-1).
 export PLACE_DENSITY = 0.50
 export PLACE_PINS_ARGS = -min_distance 0.144
+# The routed top of release 1.0 had 70 pins over the 320 ps slew limit at SS, up to 402 ps,
+# on nets that the repairs had left just under it. Its repairs aim 20% below the limit.
+export SLEW_MARGIN = 20
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/carnarvon/synth.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/carnarvon/layer_rc.tcl
 
