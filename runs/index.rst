@@ -528,3 +528,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 8 (sign-off's router check, 2 shorts)
      - 11,146 um2
      - ``release-1.0.rst`` (commit 57b4e67)
+   * - rtl-mends-1
+     - both
+     - RTL benches: five mends, lane bench, hit latency from the first load
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl-mends-1.rst`` (commit ae0f46d)

@@ -34,7 +34,7 @@ in `signoff/pending` with its figure and cause. The RTL is frozen at commit
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | `make sim`, `test=workload` (a2407da) |
-| cache hit, request register to response register | at most 7 core cycles | 7, worst of 1,123 hits in the nine bench runs, counted from admission (every read hit takes exactly 7) | `make sim`, FIGURE hit_latency_cycles (53b0bbd) |
+| cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | release-1.0 (57b4e67); lane-eco-1 (facfab6, build of 1a16e23) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the routed stage before the ECO: 23 passed, open routing, drc, lvs, slack, clocks, electrical (5 not applicable) | release-1.0 (57b4e67) |
@@ -75,9 +75,6 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   It goes on from a kept build without redoing a stage whose inputs are
   unchanged.
 - Weaknesses:
-  - The hit latency is counted from admission to the request register. A
-    request that waits there first (35 of the 51 hits of the directed cases,
-    1 to 17 cycles) takes up to 24 cycles from the register's first load.
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's nine runs take about the 40 s that the bench check advises.
@@ -105,7 +102,9 @@ KLayout and rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make sim` | the nine bench runs on the RTL, with the hit-latency check |
+| `make sim` | the ten bench runs on the RTL, with the hit latency from admission |
+| `make lane-sim` | the lane bench: write CRC, the drop window after a core reset and the arrival time, at nine rck phases |
+| `make hit-latency` | read hits behind prefetch fills, counted from the request register's first load (fails today, a listed miss) |
 | `make align` | the lane alignment grid: random rck phases, three seeds by three latencies |
 | `make model` | the two Murphi protocol models and their fault variants (about 10 minutes) |
 | `make lane-final`, `make carnarvon-final` | each level from synthesis through its clock tree, routing and GDS |
