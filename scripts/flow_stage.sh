@@ -73,14 +73,13 @@ main() {
     orfs+=("PRE_FINAL_REPORT_TCL=$root/flow/carnarvon/final_pre.tcl")
   fi
 
-  # the top's ECO routes again the nets whose old wires the router stopped on (DRT-1231) in
-  # carnarvon-eco-1, and the nets of cells abutting a changed cell (flow/common/eco.tcl)
+  # the top's ECO routes again the nets of cells abutting a changed cell (flow/common/eco.tcl)
   if [ "$block" = carnarvon ] && [ "$stage" = eco ]; then
-    orfs+=("ECO_PIN_RULES=1" "ECO_ROUTE_NETS=net11084 net11012 net12700")
+    orfs+=("ECO_PIN_RULES=1")
   fi
 
-  # the ECO's margins in ps (flow/common/eco.tcl), when given
-  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN; do
+  # the ECO's margins in ps and its full route (flow/common/eco.tcl), when given
+  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS; do
     if [ "$stage" = eco ] && [ -n "${!setting:-}" ]; then
       orfs+=("$setting=${!setting}")
     fi

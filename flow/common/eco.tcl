@@ -322,6 +322,18 @@ foreach net [$block getNets] {
   }
 }
 
+# ECO_FULL_ROUTE=1 routes every signal net again from the global route's guides. A route that
+# reads kept wires can stop on their pins (DRT-1231) or stall on violations that the first
+# passes, which hold those wires fixed, never reach.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  utl::info FLW 957 "every signal net routed again from the guides"
+}
+
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
