@@ -69,7 +69,7 @@ ci-early: lane-global carnarvon-synth
 	scripts/signoff_verdict.sh signoff run signoff/lane.toml -j 8 --early build/flow/lane/global_placed.odb --out build/ci/early-lane
 	scripts/signoff_verdict.sh signoff run signoff/carnarvon.toml -j 8 -D lane_views=build/flow/lane/views_placed --early build/flow/carnarvon/synth.v --out build/ci/early-carnarvon
 ci-check-floorplan: lane-global
-	BLOCK=lane CHECK_DB=build/flow/lane/global_placed.odb openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
+	BLOCK=lane CHECK_DB=build/flow/lane/global_placed.odb CHECK_GLOBAL=1 openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl
 
 # layout pictures for the documents
 .PHONY: images

@@ -31,6 +31,8 @@ GOOD_DB=$good BAD_DIR=$bad openroad -exit -no_splash -threads 4 scripts/make_bad
 
 expect_failure "floorplan check, a PHY pin on the north edge" "MISS pin phy_rd_valid" \
   env BLOCK=lane CHECK_DB=$bad/pin_north.odb openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+expect_failure "floorplan check, a cell beyond the core's edge" "cells outside the core" \
+  env BLOCK=lane CHECK_DB=$bad/cell_outside.odb CHECK_GLOBAL=1 openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 expect_failure "placed check, an open supply pin" "on no POWER net" \
   env CHECK_DB=$bad/supply_open.odb openroad -exit -no_splash -threads 4 scripts/check_placed.tcl
 expect_failure "placed check, a missing database" "no database" \

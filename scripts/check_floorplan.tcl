@@ -103,7 +103,10 @@ if {$placed_utilization <= 70.0} {
   miss [format "placed utilization %.1f%% leaves too little room for the tree and routing" $placed_utilization]
 }
 
-# placement inside the core and clear of macro keep-outs
+# Placement inside the core and clear of macro keep-outs. A global placement (CHECK_GLOBAL=1) is
+# not yet legalized and may leave a cell overhanging the core's edge by a fraction of its width,
+# so there a cell counts as outside when its centre is.
+set global_placement [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL) == 1}]
 set outside 0
 set in_keepout 0
 set macros {}
@@ -114,7 +117,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {$global_placement} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
+      incr outside
+    }
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     incr outside
   }
   foreach macro $macros {

@@ -30,6 +30,17 @@ foreach iterm [$inst getITerms] {
 }
 write_db $bad/supply_open.odb
 
+# one cell moved with its centre a row beyond the core's east edge
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {[$core xMax] + 270}] [$box yMin]
+    break
+  }
+}
+write_db $bad/cell_outside.odb
+
 # two links of scan chain 0 swapped, which closes ten flops into a loop
 set flops {}
 set net [[$block findBTerm "scan_out\[0\]"] getNet]
