@@ -9,8 +9,25 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-# slack summary
+# The top's SDC bounds each lane's rck crossings, which lie inside the lanes, so the top's own
+# sign-off sees no path through them. Here, with both netlists read, each must bound real paths.
 set failed 0
+if {$top eq "carnarvon"} {
+  foreach lane {0 1 2 3 4 5 6 7} {
+    foreach {from to} [list rck$lane ck_core ck_core rck$lane] {
+      set paths [llength [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 1]]
+      if {$paths == 0} {
+        puts "MISS exception $from to $to bounds no path in $mode"
+        set failed 1
+      } else {
+        puts "exception $from to $to bounds $paths endpoints in $mode"
+      }
+    }
+  }
+}
+
+# slack summary
 set line "flat $top $mode $corner"
 foreach {check side} {setup max hold min} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
