@@ -538,3 +538,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      -
      -
      - ``rtl-mends-1.rst`` (commit ae0f46d)
+   * - lane-signoff-2
+     - lane
+     - from an empty build at the mended RTL to sign-off of the ECO stage: SIGNOFF PASS, 27 passed
+     - +266.1
+     - 0
+     - +5.8
+     -
+     - 0
+     - 3,067 um2
+     - ``lane-signoff-2.rst`` (commit 3a4af9d)

@@ -16,20 +16,20 @@ carnarvon,setup_slack_ns,0.048744
 carnarvon,synth_cells,57595
 carnarvon,timed_endpoints,66411
 carnarvon,wire_length_um,753273
-lane,bench_cycles,25634
+lane,bench_cycles,25714
 lane,bench_fill_cycles_per_line,2
-lane,bench_stream_end_ns,10434.4
-lane,bench_stream_start_ns,7874.4
-lane,cell_area_um2,3068.4
+lane,bench_stream_end_ns,10474.4
+lane,bench_stream_start_ns,7914.4
+lane,cell_area_um2,3066.83
 lane,core_area_um2,4840.56
 lane,die_area_um2,4996.86
 lane,excepted_endpoints,188
 lane,exceptions,13
-lane,hold_slack_ns,0.005551
+lane,hold_slack_ns,0.005799
 lane,max_delays_ns,1
 lane,period_ns,1.25
-lane,power_mw,2.59856
-lane,setup_slack_ns,0.337907
-lane,synth_cells,12463
-lane,timed_endpoints,22788
-lane,wire_length_um,92987.4
+lane,power_mw,2.55833
+lane,setup_slack_ns,0.266047
+lane,synth_cells,12507
+lane,timed_endpoints,22792
+lane,wire_length_um,93224.2
