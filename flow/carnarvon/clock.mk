@@ -37,3 +37,8 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
 # the top's ck_core port registers are trimmed to within 25 ps of their median at SS
 export PORT_REGISTER_TOLERANCE = 25
+
+# A clock net whose sinks lie on both sides of a macro, so that a shortest route between two
+# of them must pass round its end with more than CLOCK_SIDE_DETOUR um of extra wire, gets a
+# driver for each side (flow/carnarvon/cts_post.tcl).
+export CLOCK_SIDE_DETOUR = 10

@@ -1,3 +1,199 @@
+# Leaves split by macro side. The tree builder clusters sinks by distance alone, so a leaf
+# can hold registers on both sides of an SRAM, and its wire then runs round the macro's end
+# below M6 (149 ps of clock slew at TT on a leaf of sinks 26 um apart). Each further side of
+# such a leaf gets its own copy of the leaf's driver, fed from the driver's input at the same
+# depth, ahead of the scan reorder, which follows the leaves.
+set block [ord::get_db_block]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc side_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The extra wire that a macro forces on every shortest route between two points: one that
+# spans their box in one direction and overlaps it in the other must be passed at an end.
+proc side_detour {a b obstacles} {
+  lassign $a ax ay
+  lassign $b bx by
+  set xlo [expr {min($ax, $bx)}]
+  set xhi [expr {max($ax, $bx)}]
+  set ylo [expr {min($ay, $by)}]
+  set yhi [expr {max($ay, $by)}]
+  set worst 0
+  foreach obstacle $obstacles {
+    lassign $obstacle oxlo oylo oxhi oyhi
+    if {$oxhi <= $xlo || $oxlo >= $xhi || $oyhi <= $ylo || $oylo >= $yhi} {
+      continue
+    }
+    if {$oylo <= $ylo && $oyhi >= $yhi} {
+      set extra [expr {2 * min($ylo - $oylo, $oyhi - $yhi)}]
+    } elseif {$oxlo <= $xlo && $oxhi >= $xhi} {
+      set extra [expr {2 * min($xlo - $oxlo, $oxhi - $xhi)}]
+    } else {
+      continue
+    }
+    set worst [expr {max($worst, $extra)}]
+  }
+  return $worst
+}
+
+# Sides of a set of points, the first point's side first: a point joins the first side whose
+# every member it reaches without a detour over the limit, or else starts a side. A point north
+# of a macro reaches both of its flanks, but the flanks stay apart.
+proc point_sides {points obstacles limit} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set xlo [tcl::mathfunc::min {*}$xs]
+  set xhi [tcl::mathfunc::max {*}$xs]
+  set ylo [tcl::mathfunc::min {*}$ys]
+  set yhi [tcl::mathfunc::max {*}$ys]
+  set near {}
+  foreach obstacle $obstacles {
+    lassign $obstacle oxlo oylo oxhi oyhi
+    if {$oxhi > $xlo && $oxlo < $xhi && $oyhi > $ylo && $oylo < $yhi} {
+      lappend near $obstacle
+    }
+  }
+  if {![llength $near]} {
+    return [lrepeat [llength $points] 0]
+  }
+  set sides {}
+  set labels {}
+  foreach point $points {
+    set label 0
+    foreach side $sides {
+      set together 1
+      foreach member $side {
+        if {[side_detour $point $member $near] > $limit} {
+          set together 0
+          break
+        }
+      }
+      if {$together} {
+        break
+      }
+      incr label
+    }
+    if {$label == [llength $sides]} {
+      lappend sides [list $point]
+    } else {
+      lset sides $label [concat [lindex $sides $label] [list $point]]
+    }
+    lappend labels $label
+  }
+  return $labels
+}
+
+set side_limit [expr {$::env(CLOCK_SIDE_DETOUR) * [$block getDbUnitsPerMicron]}]
+set split_nets 0
+set side_copies 0
+set moved_sinks 0
+foreach driver_inst [$block getInsts] {
+  set master [$driver_inst getMaster]
+  if {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+    continue
+  }
+  set gate [string match ICG* [$master getName]]
+  set output [$driver_inst findITerm [expr {$gate ? "GCLK" : "Y"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  # loads other than the tree builder's dummy loads, which drive nothing
+  set loads {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set load_master [[$load getMaster] getName]
+    if {[regexp {^(BUF|INV)} $load_master] && [[$load findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      set clocked 1
+    }
+    lappend loads $iterm
+  }
+  if {!$clocked || [llength $loads] < 2} {
+    continue
+  }
+  set points [list [side_location $output]]
+  foreach iterm $loads {
+    lappend points [side_location $iterm]
+  }
+  set labels [point_sides $points $obstacles $side_limit]
+  set sides [dict create]
+  set index 0
+  foreach label $labels {
+    dict lappend sides $label $index
+    incr index
+  }
+  if {[dict size $sides] < 2} {
+    continue
+  }
+
+  # The driver keeps its own side if it has sinks there, else the largest side, and moves
+  # to that side's centre.
+  set own [lindex $labels 0]
+  if {[llength [dict get $sides $own]] < 2} {
+    dict unset sides $own
+    set own [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[lmap {label members} $sides {list $label [llength $members]}]]] 0]
+    set members [dict get $sides $own]
+    set x [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $points $i 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $points $i 1}]] / [llength $members]}]
+    $driver_inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $driver_inst setPlacementStatus PLACED
+  }
+  set input [$driver_inst findITerm [expr {$gate ? "CLK" : "A"}]]
+  dict for {label members} $sides {
+    if {$label == $own} {
+      continue
+    }
+    set members [lmap i $members {expr {$i == 0 ? [continue] : $i}}]
+    set name [expr {$gate ? "clock_side_gate_$side_copies" : "clock_side_buffer_$side_copies"}]
+    set copy [odb::dbInst_create $block $master $name]
+    [$copy findITerm [expr {$gate ? "CLK" : "A"}]] connect [$input getNet]
+    if {$gate} {
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$driver_inst findITerm $pin] getNet]
+      }
+    }
+    set side_net [odb::dbNet_create $block "clock_side_$side_copies"]
+    $side_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $side_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm [expr {$gate ? "GCLK" : "Y"}]] connect $side_net
+    foreach i $members {
+      [lindex $loads [expr {$i - 1}]] connect $side_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $points $i 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap i $members {lindex $points $i 1}]] / [llength $members]}]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    incr side_copies
+    incr moved_sinks [llength $members]
+  }
+  incr split_nets
+  utl::info FLW 951 "[$net getName]: [llength $loads] sinks on [dict size $sides] sides of macros, split"
+}
+utl::info FLW 952 "$split_nets clock nets split by macro side, $side_copies drivers added, $moved_sinks sinks moved"
+
 # scan chains reordered so that each clock leaf's flops follow each other
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
@@ -158,6 +354,18 @@ set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 
 # SRAMs: a buffer beside each pin, fed from a net of the register tree that brings the SRAM
 # in early, to be delayed below with the rest
+# SRAM buffers hang only on nets that drive no register. A net with buffers on it is never a
+# unit below, so registers on it would stay the SRAM lead ahead of the rest (four registers of
+# tap 13 at 350 ps against 427 ps for the next).
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst root_name
@@ -166,7 +374,8 @@ foreach entry $::macro_clock_pins {
   }
   set pin [$inst findITerm clk]
   lassign [pin_location $pin] x y
-  set choice [nearest_arrival [timed_tree_nets $port_net] $x $y $radius [expr {$median - $::env(SRAM_CLOCK_LEAD)}]]
+  set sources [lmap entry [timed_tree_nets $port_net] {expr {[drives_registers [lindex $entry 0]] ? [continue] : $entry}}]
+  set choice [nearest_arrival $sources $x $y $radius [expr {$median - $::env(SRAM_CLOCK_LEAD)}]]
   if {$choice eq ""} {
     utl::error FLW 931 "no ungated net of ck_core within $::env(CLOCK_HANG_RADIUS) um of [$inst getName]"
   }

@@ -5,6 +5,3 @@
 # the stage runs on 14 threads (scripts/flow_stage.sh).
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/carnarvon/droute_pre.tcl
 
-# The routed top of release 1.0 missed hold at FF by up to 17.2 ps on 168 endpoints after a
-# repair at global routing without margin, so that repair keeps a margin of 20 ps.
-export ROUTE_HOLD_SLACK_MARGIN = 20
