@@ -548,3 +548,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 0
      - 3,067 um2
      - ``lane-signoff-2.rst`` (commit 3a4af9d)
+   * - carnarvon-rebuild-11
+     - both
+     - empty build at the mended RTL to the top's global route; route started
+     - +141.3 (placement)
+     - 0
+     - -0.9 (tree)
+     - 0
+     -
+     -
+     - ``carnarvon-rebuild-11.rst`` (commit 6a506a1)
