@@ -558,3 +558,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      -
      -
      - ``carnarvon-rebuild-11.rst`` (commit 6a506a1)
+   * - align-2
+     - carnarvon
+     - RTL simulation (mended RTL): alignment grid 9 of 9, four-state simulation passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``align-2.rst`` (commit 357e2dd)
