@@ -19,8 +19,9 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 
 .PHONY: carnarvon-views handoff handoff-check signoff
-carnarvon-views: carnarvon-final
-	$(FLOW_STAGE) carnarvon views
+# the top's views describe the stage that is handed off
+carnarvon-views: carnarvon-$(HANDOFF_STAGE)
+	VIEW_STAGE=$(HANDOFF_STAGE) $(FLOW_STAGE) carnarvon views
 
 # Database, layout, netlist and parasitics of the stage handed off, the abstract and timing
 # views, and the constraints of both modes resolved on the handed-off netlist. Every file is

@@ -168,7 +168,12 @@ main() {
       fi
       ;;
     views)
+      # The lane's views come from its finishing stage, which the top's tree was built against;
+      # the top's from the stage that is handed off (VIEW_STAGE, final or eco; eco by default).
       previous=final
+      if [ "$block" = carnarvon ]; then
+        previous=${VIEW_STAGE:-eco}
+      fi
       inputs+=("$root/flow/common/views.tcl")
       ;;
     views_placed)
@@ -296,10 +301,11 @@ main() {
       done
       ;;
     views|views_placed)
-      # One session a corner, or every view gets the slow corner's clock to output. The views
-      # come from the routed database ahead of the ECO, which the top's tree was built against;
-      # the lane's ECO changes only the scan-enable buffering (lane-eco-1).
-      source=final
+      # One session a corner, or every view gets the slow corner's clock to output. The lane's
+      # views come from the routed database ahead of the ECO, which the top's tree was built
+      # against; the lane's ECO changes only the scan-enable buffering (lane-eco-1). The top's
+      # come from the stage that is handed off.
+      source=$previous
       if [ "$stage" = views_placed ]; then
         source=placed
       fi
