@@ -73,6 +73,23 @@ main() {
     orfs+=("PRE_FINAL_REPORT_TCL=$root/flow/carnarvon/final_pre.tcl")
   fi
 
+  # The ECO's kind: "buffers" repairs with new cells and routes their nets again
+  # (flow/common/eco.tcl); "swap" only swaps cells on hold paths to a slower flavour of the same
+  # footprint, with no route (flow/common/eco_swap.tcl). The top's ECO route stalls
+  # (carnarvon-eco-1, carnarvon-route-6), so the top takes "swap" unless ECO_KIND says otherwise.
+  eco_kind=buffers
+  if [ "$block" = carnarvon ]; then
+    eco_kind=swap
+  fi
+  eco_kind=${ECO_KIND:-$eco_kind}
+  if [ "$stage" = eco ]; then
+    case $eco_kind in
+      buffers) ;;
+      swap) orfs+=("ECO_KIND=swap") ;;
+      *) echo "unknown ECO_KIND $eco_kind" >&2; exit 2 ;;
+    esac
+  fi
+
   # the top's ECO routes again the nets of cells abutting a changed cell (flow/common/eco.tcl)
   if [ "$block" = carnarvon ] && [ "$stage" = eco ]; then
     orfs+=("ECO_PIN_RULES=1")
@@ -162,6 +179,9 @@ main() {
     eco)
       previous=final
       inputs+=("$root/flow/common/eco.tcl")
+      if [ "$eco_kind" = swap ]; then
+        inputs+=("$root/flow/common/eco_swap.tcl")
+      fi
       inputs+=($(ls "$root"/flow/$block/final_*.tcl 2>/dev/null || true))
       if [ "$block" = carnarvon ]; then
         inputs+=("$lane_gds")
@@ -294,7 +314,11 @@ main() {
       for kind in odb sdc v spef gds; do
         cp "$out/final.$kind" "$results/6_final.$kind"
       done
-      "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+      if [ "$eco_kind" = swap ]; then
+        "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco_swap.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+      else
+        "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+      fi
       "${orfs[@]}" do-6_report do-gds
       for kind in odb sdc v spef gds; do
         cp "$results/6_final.$kind" "$out/eco.$kind"
