@@ -305,10 +305,12 @@ worked through the plan. Estimates in a failing case are the review's own.
        sign-off, and nothing balances again after routing.
      - blocking
      - The window is 70 ps at placement. The ECO stage on the routed database
-       repairs hold and setup on extracted parasitics at SS and FF.
+       repairs hold on extracted parasitics at SS and FF: the lane's with buffers,
+       the top's by swapping cells to a slower flavour of the same footprint.
      - carnarvon-clock-trial (window 70 ps: 415.1 to 499.9 ps);
-       ``make clock-report`` on the routed top
-     - window narrowed; extracted figure open
+       ``make clock-report`` on the routed top: 116.8 ps of ck_core skew at SS over
+       both levels (carnarvon-signoff-4)
+     - window narrowed; the extracted skew misses, open
    * - K2
      - The segment budgets contradicted the total: an ungated register could
        reach at most 440 ps while the window started at 470 ps, and the lane
@@ -326,8 +328,9 @@ worked through the plan. Estimates in a failing case are the review's own.
      - The delay buffers use the trunk's own wire layers and are few. The clock
        report gives insertion and skew at SS and FF on extracted parasitics, and
        the ECO stage repairs hold at FF.
-     - ``make clock-report`` at SS and FF
-     - open until the routed top
+     - ``make clock-report`` at SS and FF; ``make flat-timing`` on the routed top
+       (carnarvon-signoff-4): hold between the levels misses by 3.5 ps at FF
+     - open
    * - K4
      - The lane trunk and the top's trunk part at the root beside the port, so
        about 500 ps of every path between the levels is unshared, and OCV on it

@@ -568,3 +568,23 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      -
      -
      - ``align-2.rst`` (commit 357e2dd)
+   * - carnarvon-route-6
+     - carnarvon
+     - detailed route to its fourth pass, taken as it stood; finishing; ECO route stalled (3,829); metal-free hold ECO (418 swaps)
+     - +73.3
+     - 0
+     - -12.9 (ECO, own estimate)
+     -
+     - 29 (fourth pass)
+     - 11,130 um2
+     - ``carnarvon-route-6.rst`` (commit b444f68)
+   * - carnarvon-signoff-4
+     - carnarvon
+     - sign-off of the routed and ECO stages: SIGNOFF OPEN on the ECO stage; flat timing, clock, Gray and SLVT reports
+     - +73.3
+     - 0
+     - -12.9
+     -
+     - 14 (sign-off)
+     - 11,130 um2
+     - ``carnarvon-signoff-4.rst`` (commit 32c269f)

@@ -12,7 +12,7 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ![The top of the mended RTL at its global route, placement density: lanes along the south edge, data and tag macros above them, link crossings in the north (carnarvon-rebuild-11)](doc/images/carnarvon_tree.png)
 
-![The top of release 1.0 routed to the eighth pass of its detailed route, before its ECO, RTL before the mends (carnarvon-eco-1's finishing stage)](doc/images/carnarvon_routed.png)
+![The top of the mended RTL as handed off: routed to the fourth pass of its detailed route, the ECO stage swapping cells only (carnarvon-route-6)](doc/images/carnarvon_routed.png)
 
 ## Status
 
@@ -23,59 +23,76 @@ its arrival measurement ends on a late word, the start-up wait counts from
 on the RTL before it (rtl-mends-1). The top's SDC bound both directions of every lane's
 crossings in both modes (e890138).
 
-The layout is being built again from this RTL. The lane is SIGNOFF PASS on its ECO stage
-(lane-signoff-2, 27 passed, setup +266.1 ps, hold +5.8 ps). The top is built through its
-tree stage, with leaves split by macro side (6a506a1), and its global route, with no
-overflow (carnarvon-rebuild-11); its detailed route was running when these figures were
-taken. With no routed top, its sign-off, flat timing and clock reports of this RTL are
-open. The top's figures below that name release 1.0 are of
-the RTL before the mends (commit 57b4e67, runs/release-1.0.rst), where the top was SIGNOFF
-OPEN with 23 checks passed. The hit latency from the request register's first load misses
-its limit (38 cycles at L = 28) and is listed. Every open item is in `signoff/pending` with
-its figure and cause. Outlines are 55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
+Both levels were laid out again from this RTL. The lane is SIGNOFF PASS on its ECO stage
+(lane-signoff-2, 27 passed, setup +266.1 ps, hold +5.8 ps). The top was routed to the
+fourth pass of its detailed route (29 violations in the router's count) and taken as it
+stood; its ECO stage no longer routes, since the ECO's route stalls on the top, but swaps
+418 cells on hold paths to a slower flavour of the same footprint (b444f68,
+carnarvon-route-6). The top is SIGNOFF OPEN on that ECO stage (carnarvon-signoff-4):
+setup, IR drop, electrical, equivalence, the ck_core tree at the top and the Gray buses
+pass; open are 14 routing violations with 2 shorts in one spot of about 1 um by 1 um, 6
+DRC markers and 2 LVS shorts there, hold at FF on 8 input-port paths (worst -12.9 ps),
+clock slew on 60 register pins (worst 111.4 ps against 60) and the lane crossing
+exceptions that sign-off cannot see through the lanes' views (a `tool:` row). Flat timing
+across both levels misses hold at FF by 3.5 ps on lane-to-top paths, and ck_core's skew
+over both levels is 116.8 ps at SS against 100. The hit latency from the request
+register's first load misses its limit (38 cycles at L = 28). Every open item is in
+`signoff/pending` with its figure and cause. Outlines are 55.08 by 90.72 um (lane) and
+520.02 by 225.18 um (top).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | `make sim`, `test=workload`, rtl-mends-1 (ae0f46d) |
 | cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
-| lane data, deskew output to cache write | at most 5 cycles, the same on every lane | RTL before the mends: all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails. Not yet run on the mended RTL | `make align`, align-1 (a5c776f) |
+| lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies, on the mended RTL; a copy with one lane a cycle late fails (RTL before the mends) | `make align`, align-2 (357e2dd); align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database, mended RTL | lane-signoff-2 (a479987) |
-| top sign-off | SIGNOFF PASS | not run on the mended RTL (no routed top). Release 1.0, RTL before the mends: SIGNOFF OPEN on the routed stage before the ECO, 23 passed, open routing, drc, lvs, slack, clocks, electrical | release-1.0 (57b4e67) |
-| top detailed routing | clean | sign-off's router check: 8 violations (2 shorts on M2, 3 end-of-line keep-outs, 2 metal spacings to VSS, 1 V4 cut spacing), no open; drc 1 marker (V4 spacing); lvs the same 2 shorts. The route: 10 violations after its eighth pass; the ECO's route, with 401 cells added: 565 and 689 violations in its last two tries | release-1.0 (57b4e67); carnarvon-route-5 (338f034); carnarvon-eco-1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the ECO stage of the mended RTL: open routing, drc, lvs, slack, clocks and exceptions (the last a `tool:` row); the routed stage before the ECO: the same items, and hold at TT as well | carnarvon-signoff-4 (32c269f) |
+| top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO route of 413 hold buffers stalled at 3,829 | carnarvon-signoff-4; carnarvon-route-6 |
 | routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
-| routed slack, top, extracted | not negative | before the ECO: setup +48.7 ps at SS, hold -17.2 ps at FF (168 endpoints), -3.2 ps at TT (7), -0.4 ps at SS (1) | release-1.0 (57b4e67) |
-| ck_core insertion and skew, both levels | 600 ps, 100 ps | routed top before its ECO, extracted: 505.3 ps and 151.7 ps at SS (115.1 ps at FF), both ends of the skew in the top's own logic; old tree 743.7 ps and 243.8 ps | `make clock-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8); carnarvon-route-4 |
-| ck_core port registers | within 62.5 ps of their mean | 49.0 ps at SS, 37.3 ps at TT, 30.7 ps at FF, routed, before the ECO | release-1.0 (57b4e67) |
-| clock slew at register pins | at most 60 ps at TT | 149.4 ps on 58 of 15,052 pins, on leaves whose sinks lie on both sides of a data macro (the worst detours about 100 um round it on M3) | release-1.0 (57b4e67); carnarvon-eco-1 (cause) |
-| rck insertion and skew | 350 ps, 80 ps | 193.3 ps and 19.3 ps at SS in every lane of the routed top | `make clock-report TIMING_STAGE=final` (7d998c8) |
-| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the routed top before its ECO: largest skew 64.4 ps (a lane's elastic-buffer write pointer, SS), the link response's read pointer 6.4 ps, largest bit delay 158.4 ps ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report TIMING_STAGE=final` on carnarvon-eco-1's finishing stage (7d998c8) |
-| static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.10% VDD, 1.16% VSS on the routed top (about 1.4% in all) | release-1.0 (57b4e67) |
-| SLVT share | at most 28% of cells | lane 9.8%, top 9.2% (6,137 of 66,706 cells, routed before its ECO) | `make slvt-report TIMING_STAGE=final` (3644daf) |
-| lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,388 synthesized | lane-signoff-2; carnarvon-rebuild-11 (ae0f46d) |
+| routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -12.9 ps at FF on 8 of 32,477 endpoints (input-port paths into the lanes, TNS -78.6 ps), TT and SS pass. Before the ECO: hold -15.6 ps at FF (142 endpoints), -3.8 ps at TT (6) | carnarvon-signoff-4 |
+| ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF; release 1.0 read 505.3 ps and 151.7 ps at SS | `make clock-report`, carnarvon-signoff-4 |
+| ck_core port registers | within 62.5 ps of their mean | 41.4 ps, routed, before the ECO (sign-off's worst corner) | carnarvon-signoff-4 |
+| clock slew at register pins | at most 60 ps at TT | 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]); release 1.0 read 149.4 ps on 58 | carnarvon-signoff-4 |
+| rck insertion and skew | 350 ps, 80 ps | 191.2 ps and 17.3 ps at SS in every lane of the routed top | `make clock-report`, carnarvon-signoff-4 |
+| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-4 |
+| static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.16% at worst (about 1.4% in all) | lane-signoff-2; carnarvon-signoff-4 |
+| SLVT share | at most 28% of cells | lane 7.1% (1,007 of 14,142 cells), top 8.3% (5,540 of 66,920 cells), ECO stages | `make slvt-report`, carnarvon-signoff-4 |
+| lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,364 synthesized, 66,920 placed | lane-signoff-2; carnarvon-signoff-4 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20 on the mended RTL; top 26 / 17 on the RTL before the mends, and passing in CI on the mended RTL | lane-signoff-2; release-1.0 (57b4e67); CI |
-| coverage, lines and branches | 90% | lane 99.1% / 98.2% on the mended RTL; top 99.8% / 99.3% on the RTL before the mends, and passing in CI on the mended RTL | lane-signoff-2; release-1.0 (57b4e67); CI |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20, top 26 / 16, both on the mended RTL | lane-signoff-2; carnarvon-signoff-4 |
+| coverage, lines and branches | 90% | lane 99.1% / 98.2%, top 99.8% / 99.3%, both on the mended RTL | lane-signoff-2; carnarvon-signoff-4 |
 
 Closed: the specification and its reviews, the protocol models, the reference
 model, the RTL with its five mends, the testbench, the lane bench and their checks
 (alignment grid, four-state simulation, mutants, coverage), constraints for both
 modes, both floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF
-PASS at the mended RTL, the ECO stage, and release 1.0 (the lane signed off, the top
-open, at the RTL before the mends).
+PASS at the mended RTL, the top of the mended RTL to GDS with its metal-free ECO, its
+sign-off, flat timing, clock and Gray reports (carnarvon-signoff-4), and release 1.0
+(the lane signed off, the top open, at the RTL before the mends).
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The top at the mended RTL: global route, detailed route (about six hours on 14
-  threads in carnarvon-route-5), finishing and ECO stages, then the whole sign-off,
-  flat timing, clock and Gray reports and the hand-off of both levels. The tree now
-  splits leaves by macro side and balances the SRAMs apart from register leaves; its
-  effect on clock slew and skew is measured only on placement parasitics so far.
-  The ECO stage can route every net again from the guides (`ECO_FULL_ROUTE=1`),
-  which the stops of carnarvon-eco-1 call for; that has not been run.
+- The top's route: 14 violations with 2 shorts of two clock nets in one spot of about
+  1 by 1 um at (299, 207) um, left by a route taken after its fourth pass, with the 6 DRC
+  markers and 2 LVS shorts there. Routing again only the nets of that spot has not been
+  tried. The top's ECO route, which placed 413 hold buffers and routed 3,319 nets again,
+  stalled at 3,829 violations, its passes from the fifth doing no work, as in
+  carnarvon-eco-1; the cause is not found. The ECO stage therefore swaps cells and does
+  not route (`ECO_KIND=buffers` still gives the old stage); routing every net again from
+  the guides (`ECO_FULL_ROUTE=1`) has not been run.
+- Hold at FF: 8 input-port paths into the lanes at sign-off (worst -12.9 ps), and
+  lane-to-top paths in flat timing (worst -3.5 ps). Their cells are already the slowest
+  flavour, so they need hold buffers and a route.
+- Clock slew on 60 register pins (worst 111.4 ps at TT against 60) and ck_core skew over
+  both levels of 116.8 ps at SS against 100; the leaves that the tree builder sizes only
+  to the Liberty limit are not mended.
 - The top's lane crossing exceptions: sign-off sees no path through them at the top,
-  where the lanes are timing views, a `tool:` row. `make flat-timing` stands in and
-  checks that each bounds real paths; it has not yet run on this RTL.
+  where the lanes are timing views, a `tool:` row, tried again with sign-off 1.6d.
+  `make flat-timing` stands in and shows that each lane's exceptions bound real paths in
+  both modes (41 endpoints from rck k to ck_core, 7 the other way in func).
+- The hand-off of the top describes this open layout; the top's views now come from the
+  ECO stage.
 - The hit latency from the request register's first load: 38 cycles at L = 28
   against 7 (`make hit-latency`, which fails, and is kept out of CI for its seven
   minutes of build).
@@ -88,8 +105,10 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 29 min on commit a479987 beside
-    the top's tree stage and global route, at the lowest priority (12 of 12 passed).
+  - CI runs longer than the 20 minutes it aims at: 33 min on commit 32c269f beside
+    the top's sign-off, at the lowest priority (12 of 12 passed).
+  - The metal-free ECO judges hold with slow and fast corners loaded in one session,
+    not at TT, and its slack differs from sign-off's (-12.9 ps on both at FF here).
   - A read issued after a read whose words came late, before those words leave the
     elastic buffer, takes them as its own and is not timed by the arrival
     measurement. The lane cannot tell the reads apart; the lane timing contract
@@ -122,7 +141,7 @@ KLayout and rumur (Debian package).
 | `make align` | the lane alignment grid: random rck phases, three seeds by three latencies |
 | `make model` | the two Murphi protocol models and their fault variants (about 10 minutes) |
 | `make lane-final`, `make carnarvon-final` | each level from synthesis through its clock tree, routing and GDS |
-| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level: slew, capacitance, setup and hold repaired on the extracted parasitics, the changed nets routed again; sign-off and the hand-off read its database |
+| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint and keeps every wire (`ECO_KIND=buffers` gives it the lane's kind). Sign-off and the hand-off read its database |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make -j2 signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
 | `make signoff HANDOFF_STAGE=final HANDOFF_LANE_STAGE=eco SIGNOFF_FLAGS=--record` | the release run: the top signed off and handed off from its routed stage, the lane from its ECO stage, figures written to runs/signoff.csv |
