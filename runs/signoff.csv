@@ -1,21 +1,21 @@
 name,figure,value
-carnarvon,bench_cycles,25634
+carnarvon,bench_cycles,25714
 carnarvon,bench_fill_cycles_per_line,2
-carnarvon,bench_stream_end_ns,10434.4
-carnarvon,bench_stream_start_ns,7874.4
-carnarvon,cell_area_um2,11145.8
+carnarvon,bench_stream_end_ns,10474.4
+carnarvon,bench_stream_start_ns,7914.4
+carnarvon,cell_area_um2,11130.3
 carnarvon,core_area_um2,115493
 carnarvon,die_area_um2,117098
 carnarvon,excepted_endpoints,2340
-carnarvon,exceptions,26
-carnarvon,hold_slack_ns,-0.017226
+carnarvon,exceptions,32
+carnarvon,hold_slack_ns,-0.012861
 carnarvon,max_delays_ns,1
 carnarvon,period_ns,1.25
-carnarvon,power_mw,153.586
-carnarvon,setup_slack_ns,0.048744
-carnarvon,synth_cells,57595
-carnarvon,timed_endpoints,66411
-carnarvon,wire_length_um,753273
+carnarvon,power_mw,153.587
+carnarvon,setup_slack_ns,0.073291
+carnarvon,synth_cells,57364
+carnarvon,timed_endpoints,66303
+carnarvon,wire_length_um,744662
 lane,bench_cycles,25714
 lane,bench_fill_cycles_per_line,2
 lane,bench_stream_end_ns,10474.4
