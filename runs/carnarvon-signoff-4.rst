@@ -7,7 +7,7 @@ flow's inputs the same): one on the routed stage before the ECO (``final``, 16:5
 18:50 UTC, ``-j 8``) and one on the ECO stage (``eco``, from 18:20, ``-j 6``,
 ``--out build/signoff/carnarvon-eco``). The two overlapped, and a continuous-integration
 run at the lowest priority shared the machine from 19:10. ``runs/signoff.csv`` holds the
-figures of the routed stage's run (see below). The lane was not signed off again: its build is unchanged since
+figures of the ECO stage's run. The lane was not signed off again: its build is unchanged since
 lane-signoff-2.
 
 Routed stage before the ECO
@@ -42,12 +42,12 @@ ECO stage (metal-free hold ECO)
 -------------------------------
 
 The ECO stage changed only cell masters (418 swaps), so its metal is that of the routed
-stage. When this record was written (20:45 UTC) every check of the run had ended but drc:
-open routing (the same 14 violations), lvs (the same 2 shorts), slack, clocks (the same
-clock slew) and exceptions; electrical failed on the pending row that the run had read at
-its start, and ``signoff run --only electrical -D stage=eco`` after the row's removal
-passed, 13 of 13 items. ``runs/signoff.csv`` holds the routed stage's run, the last
-recorded run that had ended. Its own figures:
+stage. The run ended at 20:55 UTC (8,705 s): SIGNOFF FAIL, 22 passed; failed:
+electrical; open: routing (the same 14 violations), drc (the same 6 markers), lvs (the same
+2 shorts), slack, clocks (the same clock slew) and exceptions. Electrical failed on the
+pending row that the run had read at its start; ``signoff run --only electrical -D
+stage=eco`` after the row's removal passed, 13 of 13 items. ``runs/signoff.csv`` holds
+this run's figures. Its own figures:
 
 - slack: setup passes at every corner (+73.3 ps at SS); hold passes at SS and TT and
   misses at FF on 8 of 32,477 endpoints in func and 8 of 32,330 in shift, worst
@@ -85,6 +85,5 @@ at their defaults (``TIMING_STAGE=eco``):
      - lane 1,007 of 14,142 cells (7.1%), top 5,540 of 66,920 (8.3%); limit 28%.
 
 ``make handoff`` wrote both levels' hand-off with the top's views from the ECO stage;
-``make handoff-check-lane`` passed; the top's hand-off check was not run, since it compares
-with a sign-off report of the ECO stage that had not ended. Not run here: ``make signoff``'s scan-shift, check-floorplan and pin-access steps on
+``make handoff-check-lane`` passed; the top's hand-off check was not run. Not run here: ``make signoff``'s scan-shift, check-floorplan and pin-access steps on
 this build (CI runs the lane's scan shift and floorplan checks), and the lane's sign-off.

@@ -580,7 +580,7 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - ``carnarvon-route-6.rst`` (commit b444f68)
    * - carnarvon-signoff-4
      - carnarvon
-     - sign-off of the routed and ECO stages, not signed off (the ECO stage's drc not ended at landing); flat timing, clock, Gray and SLVT reports
+     - sign-off of the routed and ECO stages, not signed off (ECO stage: open routing, drc, lvs, slack, clocks, exceptions); flat timing, clock, Gray and SLVT reports
      - +73.3
      - 0
      - -12.9

@@ -28,7 +28,7 @@ Both levels were laid out again from this RTL. The lane is SIGNOFF PASS on its E
 fourth pass of its detailed route (29 violations in the router's count) and taken as it
 stood; its ECO stage no longer routes, since the ECO's route stalls on the top, but swaps
 418 cells on hold paths to a slower flavour of the same footprint (b444f68,
-carnarvon-route-6). The top is not signed off on that ECO stage (carnarvon-signoff-4; its DRC run had not ended when this was written):
+carnarvon-route-6). The top is not signed off on that ECO stage (carnarvon-signoff-4):
 setup, IR drop, electrical, equivalence, the ck_core tree at the top and the Gray buses
 pass; open are 14 routing violations with 2 shorts in one spot of about 1 um by 1 um, 6
 DRC markers and 2 LVS shorts there, hold at FF on 8 input-port paths (worst -12.9 ps),
@@ -46,7 +46,7 @@ register's first load misses its limit (38 cycles at L = 28). Every open item is
 | cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies, on the mended RTL; a copy with one lane a cycle late fails (RTL before the mends) | `make align`, align-2 (357e2dd); align-1 (a5c776f) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database, mended RTL | lane-signoff-2 (a479987) |
-| top sign-off | SIGNOFF PASS | not signed off. ECO stage of the mended RTL: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); electrical failed only because it passed under its pending row, which was then removed, and passes in a run of its own; drc had not finished when this was written (on the routed stage, whose metal is the same, 6 markers). The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
+| top sign-off | SIGNOFF PASS | not signed off. ECO stage of the mended RTL: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); drc 6 markers; SIGNOFF FAIL only because electrical passed under its pending row, read at the run's start and since removed; electrical passes in a run of its own. The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
 | top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO route of 413 hold buffers stalled at 3,829 | carnarvon-signoff-4; carnarvon-route-6 |
 | routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
 | routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -12.9 ps at FF on 8 of 32,477 endpoints (input-port paths into the lanes, TNS -78.6 ps), TT and SS pass. Before the ECO: hold -15.6 ps at FF (142 endpoints), -3.8 ps at TT (6) | carnarvon-signoff-4 |
