@@ -42,7 +42,7 @@ ECO stage (metal-free hold ECO)
 -------------------------------
 
 The ECO stage changed only cell masters (418 swaps), so its metal is that of the routed
-stage. The run ended at 20:55 UTC (8,705 s): SIGNOFF FAIL, 22 passed; failed:
+stage. The run ended at about 20:45 UTC (8,705 s): SIGNOFF FAIL, 22 passed; failed:
 electrical; open: routing (the same 14 violations), drc (the same 6 markers), lvs (the same
 2 shorts), slack, clocks (the same clock slew) and exceptions. Electrical failed on the
 pending row that the run had read at its start; ``signoff run --only electrical -D
