@@ -440,8 +440,8 @@ word in every cycle.
 
 The arrival time A of a lane is the number of cycles from the cycle c in which
 ``core_rd_issue`` is high to the cycle c+A in which word 0 of that read leaves the
-elastic buffer. It is measured on each read presented while no other read is in
-flight on the lane, and ``core_train_arrival`` holds the last measurement (63 if the
+elastic buffer. It is measured on each read presented while no other read waits on
+the lane, and ``core_train_arrival`` holds the last measurement (63 if the
 count saturates). The word can be popped from the deskew FIFO two cycles later, in
 cycle c+A+2, and is popped one cycle before it appears on ``core_rd_data``, so a
 read is served correctly when L >= A + 3.
@@ -639,7 +639,14 @@ The scheduler never owes more than nine REF, and every refresh ends, when t_refi
 greater than t_rfc and at least half the longest time from owing eight to the next
 REF. That time is at most L + 2D + 2 t_rp + t_mod + 17 cycles, where
 D = max(t_ras, t_rtp, W + 7 + t_wr) is the longest that one command holds back a
-PREA. With the reset values the least t_refi is therefore 441.
+PREA; with the reset values that bound is 441. Requests are served when, besides,
+t_refi >= max(t_ras, 4) + t_rp + t_rfc + 4. A refresh can start in the cycle in which
+the idle scheduler sends an ACT, since the hold reaches the queue a cycle late; its
+PREA then comes max(t_ras, 4) + 1 cycles after that ACT, or after a second ACT two
+cycles later, and it ends t_rp + t_rfc after the PREA. Below the bound every such
+refresh can end with the next REF owed before the opened row counts as a row hit, so
+each ACT is closed by a refresh before its RD goes out. With the reset values the
+least t_refi is therefore 481.
 
 An MRS is sent only with every bank closed, and the scheduler sends PREA first when
 a bank is open. The DBI and CRC flags of the ring must agree with the DIMM's mode
@@ -1063,10 +1070,12 @@ behind it is in reset, and no output shows a command or a valid beat then. In
      - The emulator link closes as described below. Requests already accepted
        are never answered. Commands launched at the first three rising edges of
        ck_core after ``rst_core_n`` falls are complete and legal. From the fourth,
-       ``phy_ca_cs_n`` is 1 and ``phy_wr_en`` is 0, and no partial command
-       appears. After release the core runs the start-up sequence of `Timing
-       rules`_, and only then admits requests. The request link accepts beats
-       again once both sides of the link are released, and they wait there.
+       ``phy_ca_cs_n``, ``phy_ca_act_n`` and ``phy_ca_cke`` are 1, and
+       ``phy_wr_en``, ``phy_ca_odt``, ``phy_ca_addr``, ``phy_ca_bg`` and
+       ``phy_ca_ba`` are 0, and no partial command appears. After release the
+       core runs the start-up sequence of `Timing rules`_, and only then admits
+       requests. The request link accepts beats again once both sides of the
+       link are released, and they wait there.
    * - rst_emu_n
      - Both link FIFOs on both sides. Every request already in the core is marked
        stale.

@@ -10,25 +10,18 @@ programmed latency and stream write data with DBI and write CRC. The top level
 (`carnarvon`) holds the cache, the scheduler, the link crossings and the register
 ring. The specification is in [doc/](doc/index.rst).
 
-![The top of the mended RTL at its global route, placement density: lanes along the south edge, data and tag macros above them, link crossings in the north (carnarvon-rebuild-11)](doc/images/carnarvon_tree.png)
+![The top at its global route, placement density: lanes along the south edge, data and tag macros above them, link crossings in the north (carnarvon-rebuild-11)](doc/images/carnarvon_tree.png)
 
-![The top of the mended RTL as handed off: routed to the fourth pass of its detailed route, the ECO stage swapping cells only (carnarvon-route-6)](doc/images/carnarvon_routed.png)
+![The top as handed off: routed to the fourth pass of its detailed route, the ECO stage swapping cells only (carnarvon-route-6)](doc/images/carnarvon_routed.png)
 
 ## Status
 
-The RTL was mended at commit ae0f46d: the lane's write CRC follows the x8 mapping of
-JESD79-4, its drop window after a core reset covers the first 15 cycles at every rck phase,
-its arrival measurement ends on a late word, the start-up wait counts from
-`phy_init_done`, and a write-back batch sends 16 writes. Each mend has a test that fails
-on the RTL before it (rtl-mends-1). The top's SDC bound both directions of every lane's
-crossings in both modes (e890138).
-
-Both levels were laid out again from this RTL. The lane is SIGNOFF PASS on its ECO stage
-(lane-signoff-2, 27 passed, setup +266.1 ps, hold +5.8 ps). The top was routed to the
-fourth pass of its detailed route (29 violations in the router's count) and taken as it
-stood; its ECO stage no longer routes, since the ECO's route stalls on the top, but swaps
-418 cells on hold paths to a slower flavour of the same footprint (b444f68,
-carnarvon-route-6). The top is not signed off on that ECO stage (carnarvon-signoff-4):
+The lane is SIGNOFF PASS on its ECO stage (lane-signoff-2, 27 passed, setup +266.1 ps,
+hold +5.8 ps). The top is routed to the fourth pass of its detailed route (29 violations in
+the router's count) and taken as it stood; its ECO stage swaps 418 cells on hold paths to a
+slower flavour of the same footprint and does not route, since the ECO's route stalls on
+the top (carnarvon-route-6, carnarvon-eco-2). The top is not signed off on that ECO stage
+(carnarvon-signoff-4):
 setup, IR drop, electrical, equivalence, the ck_core tree at the top and the Gray buses
 pass; open are 14 routing violations with 2 shorts in one spot of about 1 um by 1 um, 6
 DRC markers and 2 LVS shorts there, hold at FF on 8 input-port paths (worst -12.9 ps),
@@ -44,15 +37,15 @@ register's first load misses its limit (38 cycles at L = 28). Every open item is
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | `make sim`, `test=workload`, rtl-mends-1 (ae0f46d) |
 | cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
-| lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies, on the mended RTL; a copy with one lane a cycle late fails (RTL before the mends) | `make align`, align-2 (357e2dd); align-1 (a5c776f) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database, mended RTL | lane-signoff-2 (a479987) |
-| top sign-off | SIGNOFF PASS | not signed off. ECO stage of the mended RTL: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); drc 6 markers; SIGNOFF FAIL only because electrical passed under its pending row, read at the run's start and since removed; electrical passes in a run of its own. The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
+| lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-2 (357e2dd) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-signoff-2 (a479987) |
+| top sign-off | SIGNOFF PASS | not signed off. ECO stage: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); drc 6 markers; SIGNOFF FAIL only because electrical passed under its pending row, read at the run's start and since removed; electrical passes in a run of its own. The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
 | top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO route of 413 hold buffers stalled at 3,829 | carnarvon-signoff-4; carnarvon-route-6 |
 | routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
 | routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -12.9 ps at FF on 8 of 32,477 endpoints (input-port paths into the lanes, TNS -78.6 ps), TT and SS pass. Before the ECO: hold -15.6 ps at FF (142 endpoints), -3.8 ps at TT (6) | carnarvon-signoff-4 |
-| ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF; release 1.0 read 505.3 ps and 151.7 ps at SS | `make clock-report`, carnarvon-signoff-4 |
+| ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF | `make clock-report`, carnarvon-signoff-4 |
 | ck_core port registers | within 62.5 ps of their mean | 41.4 ps, routed, before the ECO (sign-off's worst corner) | carnarvon-signoff-4 |
-| clock slew at register pins | at most 60 ps at TT | 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]); release 1.0 read 149.4 ps on 58 | carnarvon-signoff-4 |
+| clock slew at register pins | at most 60 ps at TT | 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]) | carnarvon-signoff-4 |
 | rck insertion and skew | 350 ps, 80 ps | 191.2 ps and 17.3 ps at SS in every lane of the routed top | `make clock-report`, carnarvon-signoff-4 |
 | Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-4 |
 | static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.16% at worst (about 1.4% in all) | lane-signoff-2; carnarvon-signoff-4 |
@@ -60,16 +53,15 @@ register's first load misses its limit (38 cycles at L = 28). Every open item is
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,364 synthesized, 66,920 placed | lane-signoff-2; carnarvon-signoff-4 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20, top 26 / 16, both on the mended RTL | lane-signoff-2; carnarvon-signoff-4 |
-| coverage, lines and branches | 90% | lane 99.1% / 98.2%, top 99.8% / 99.3%, both on the mended RTL | lane-signoff-2; carnarvon-signoff-4 |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20, top 26 / 16 | lane-signoff-2; carnarvon-signoff-4 |
+| coverage, lines and branches | 90% | lane 99.1% / 98.2%, top 99.8% / 99.3% | lane-signoff-2; carnarvon-signoff-4 |
 
 Closed: the specification and its reviews, the protocol models, the reference
-model, the RTL with its five mends, the testbench, the lane bench and their checks
-(alignment grid, four-state simulation, mutants, coverage), constraints for both
-modes, both floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF
-PASS at the mended RTL, the top of the mended RTL to GDS with its metal-free ECO, its
-sign-off, flat timing, clock and Gray reports (carnarvon-signoff-4), and release 1.0
-(the lane signed off, the top open, at the RTL before the mends).
+model, the RTL, the testbench, the lane bench and their checks (alignment grid,
+four-state simulation, mutants, coverage), constraints for both modes, both
+floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF PASS, the top
+to GDS with its metal-free ECO, its sign-off, flat timing, clock and Gray reports
+(carnarvon-signoff-4), and release 1.0.
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
