@@ -588,3 +588,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 14 (sign-off)
      - 11,130 um2
      - ``carnarvon-signoff-4.rst`` (commit 32c269f)
+   * - carnarvon-eco-2
+     - carnarvon
+     - ECO kind ``both``: 418 swaps, 23 hold buffers and the route spot's 7 nets, 159 nets routed again; route stalled at 143 from its fourth pass
+     - +73.3
+     - 0
+     - -12.9 (before the buffers, own estimate)
+     -
+     - 143 (ECO route)
+     -
+     - ``carnarvon-eco-2.rst``

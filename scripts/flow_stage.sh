@@ -75,8 +75,11 @@ main() {
 
   # The ECO's kind: "buffers" repairs with new cells and routes their nets again
   # (flow/common/eco.tcl); "swap" only swaps cells on hold paths to a slower flavour of the same
-  # footprint, with no route (flow/common/eco_swap.tcl). The top's ECO route stalls
-  # (carnarvon-eco-1, carnarvon-route-6), so the top takes "swap" unless ECO_KIND says otherwise.
+  # footprint, with no route (flow/common/eco_swap.tcl); "both" swaps first, then repairs what
+  # the swaps left and routes again the nets that flow/$block/eco_route_nets names. The top's
+  # ECO route stalls: with 413 hold buffers (carnarvon-eco-1, carnarvon-route-6), and with the
+  # 23 buffers and 7 named nets of "both" (carnarvon-eco-2). The top takes "swap" unless
+  # ECO_KIND says otherwise.
   eco_kind=buffers
   if [ "$block" = carnarvon ]; then
     eco_kind=swap
@@ -85,9 +88,22 @@ main() {
   if [ "$stage" = eco ]; then
     case $eco_kind in
       buffers) ;;
-      swap) orfs+=("ECO_KIND=swap") ;;
+      swap|both) orfs+=("ECO_KIND=$eco_kind") ;;
       *) echo "unknown ECO_KIND $eco_kind" >&2; exit 2 ;;
     esac
+  fi
+
+  # Nets that the route left in violation where the router's marker list does not reach them
+  # (a route taken from a pass), one a line in flow/$block/eco_route_nets, are routed again by
+  # the ECO; ECO_ROUTE_NETS overrides the file. The top's ECO route stops after its tenth
+  # pass: its passes cost about 16 minutes each, and every one of its routes so far has
+  # stalled from its fourth pass on.
+  eco_nets_file=$root/flow/$block/eco_route_nets
+  if [ "$stage" = eco ] && [ -z "${ECO_ROUTE_NETS:-}" ] && [ -f "$eco_nets_file" ] && [ "$eco_kind" != swap ]; then
+    ECO_ROUTE_NETS=$(sed -e 's/#.*//' "$eco_nets_file" | tr -s ' \t\n' ' ' | sed -e 's/^ //' -e 's/ $//')
+  fi
+  if [ "$block" = carnarvon ] && [ "$stage" = eco ] && [ "$eco_kind" != swap ]; then
+    ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-10}
   fi
 
   # the top's ECO routes again the nets of cells abutting a changed cell (flow/common/eco.tcl)
@@ -96,7 +112,7 @@ main() {
   fi
 
   # the ECO's margins in ps and its full route (flow/common/eco.tcl), when given
-  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS; do
+  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS ECO_ROUTE_END_ITERATION; do
     if [ "$stage" = eco ] && [ -n "${!setting:-}" ]; then
       orfs+=("$setting=${!setting}")
     fi
@@ -178,8 +194,10 @@ main() {
       ;;
     eco)
       previous=final
-      inputs+=("$root/flow/common/eco.tcl")
-      if [ "$eco_kind" = swap ]; then
+      if [ "$eco_kind" != swap ]; then
+        inputs+=("$root/flow/common/eco.tcl")
+      fi
+      if [ "$eco_kind" != buffers ]; then
         inputs+=("$root/flow/common/eco_swap.tcl")
       fi
       inputs+=($(ls "$root"/flow/$block/final_*.tcl 2>/dev/null || true))
@@ -314,11 +332,22 @@ main() {
       for kind in odb sdc v spef gds; do
         cp "$out/final.$kind" "$results/6_final.$kind"
       done
-      if [ "$eco_kind" = swap ]; then
-        "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco_swap.tcl" RUN_LOG_NAME_STEM=6_0_eco run
-      else
-        "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
-      fi
+      case $eco_kind in
+        swap)
+          "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco_swap.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+          ;;
+        both)
+          # The swaps keep every wire, so the finishing stage's extraction still holds for the
+          # repair that follows them.
+          "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco_swap.tcl" RUN_LOG_NAME_STEM=6_0_eco_swap run
+          cp "$results/6_1_fill.odb" "$results/6_final.odb"
+          cp "$work/reports/asap7/$block/base/eco_swaps.txt" "$out/eco_swaps.txt"
+          "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+          ;;
+        *)
+          "${orfs[@]}" "RUN_SCRIPT=$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+          ;;
+      esac
       "${orfs[@]}" do-6_report do-gds
       for kind in odb sdc v spef gds; do
         cp "$results/6_final.$kind" "$out/eco.$kind"

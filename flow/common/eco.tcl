@@ -58,9 +58,13 @@ set capacitance_before [sta::max_capacitance_violation_count]
 utl::info FLW 963 [format "before: setup %.2f ps, hold %.2f ps, margins %s and %s ps, %d pins over the slew limit, %d over the capacitance limit" \
   $setup_before $hold_before $setup_margin $hold_margin $slew_before $capacitance_before]
 
+# Nets named in ECO_ROUTE_NETS are routed again whatever the timing (see below).
+set named_names [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : ""}]
+
 # Nothing to repair: the routed database goes on as it is, fill and wires untouched.
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin
-    && $slew_before == 0 && $capacitance_before == 0 && [llength $route_markers] == 0} {
+    && $slew_before == 0 && $capacitance_before == 0 && [llength $route_markers] == 0
+    && [llength $named_names] == 0} {
   utl::info FLW 964 "no endpoint under its margin and no pin over a limit, database kept"
   file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -178,13 +182,6 @@ foreach marker $route_markers {
 }
 utl::info FLW 960 "$marker_nets nets routed again for [llength $route_markers] routing violations"
 
-if {[dict size $rerouted] == 0} {
-  utl::info FLW 968 "the repairs changed no cell and no connection, database kept"
-  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
 # A kept wire on a pin where the router's access points lie outside the routing window stops
 # the route (DRT-1231), one pin an attempt, and each attempt starts the route again: on the top
 # the scan enables or data pins of three SDFH flops, found 15 to 90 minutes into the route.
@@ -193,17 +190,28 @@ if {[dict size $rerouted] == 0} {
 # ECO) also routes again the nets of every cell in a row of abutting cells with a changed one,
 # whose access points the router picks together (carnarvon-eco-1).
 set named_nets 0
-foreach name [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : ""}] {
+foreach name $named_names {
+  # the database keeps brackets inside a net's name escaped, and reports print them plain
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net eq "NULL"} {
     error "ECO_ROUTE_NETS names $name, which is no net of the database"
   }
-  if {![dict exists $rerouted $name]} {
-    dict set rerouted $name $net
+  if {![dict exists $rerouted [$net getName]]} {
+    dict set rerouted [$net getName] $net
     incr named_nets
   }
 }
 utl::info FLW 958 "$named_nets nets named by ECO_ROUTE_NETS routed again"
+
+if {[dict size $rerouted] == 0} {
+  utl::info FLW 968 "the repairs changed no cell and no connection, database kept"
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
 set pin_rules [expr {[info exists ::env(ECO_PIN_RULES)] && $::env(ECO_PIN_RULES) == 1}]
 set neighbours 0
 set neighbour_nets 0
@@ -358,6 +366,13 @@ foreach net [$block getNets] {
   }
 }
 
+# ECO_ROUTE_END_ITERATION caps the router's passes: a route that has not converged by then
+# ends with its violations and the stage fails, rather than running its remaining passes.
+set route_args {}
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+}
+
 # Detailed routing can stop on a pin that has no access point inside a routing window
 # (DRT-1231), on a net that kept its wire, away from the change. The wires of the nets on the
 # named pins are destroyed as well and the route is run again in the same session, which
@@ -366,7 +381,7 @@ set attempt 1
 while {1} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} {
