@@ -102,8 +102,12 @@ main() {
   if [ "$stage" = eco ] && [ -z "${ECO_ROUTE_NETS:-}" ] && [ -f "$eco_nets_file" ] && [ "$eco_kind" != swap ]; then
     ECO_ROUTE_NETS=$(sed -e 's/#.*//' "$eco_nets_file" | tr -s ' \t\n' ' ' | sed -e 's/^ //' -e 's/ $//')
   fi
+  # A stalled route is followed by routes of the nets at its markers and near them
+  # (flow/common/eco.tcl, ECO_ROUTE_ROUNDS): the top's took 143 violations to none in one
+  # such route (carnarvon-eco-2), so its ECO routes up to three times.
   if [ "$block" = carnarvon ] && [ "$stage" = eco ] && [ "$eco_kind" != swap ]; then
     ECO_ROUTE_END_ITERATION=${ECO_ROUTE_END_ITERATION:-10}
+    ECO_ROUTE_ROUNDS=${ECO_ROUTE_ROUNDS:-3}
   fi
 
   # the top's ECO routes again the nets of cells abutting a changed cell (flow/common/eco.tcl)
@@ -112,7 +116,7 @@ main() {
   fi
 
   # the ECO's margins in ps and its full route (flow/common/eco.tcl), when given
-  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS ECO_ROUTE_END_ITERATION; do
+  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS; do
     if [ "$stage" = eco ] && [ -n "${!setting:-}" ]; then
       orfs+=("$setting=${!setting}")
     fi

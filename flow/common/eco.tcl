@@ -163,23 +163,27 @@ set pin_nets [dict size $rerouted]
 
 # Nets that a marker names, "Layer: M2 net_a, net_b", supply nets and other objects apart.
 # Each marker's box joins the changed cells' boxes below.
-set marker_nets 0
-set marker_areas {}
-foreach marker $route_markers {
-  if {![regexp {^Layer: \S+ (.*)$} [$marker getName] -> sources]} {
-    error "routing marker '[$marker getName]' names no layer and sources"
-  }
-  foreach source [split $sources ,] {
-    set net [$block findNet [string trim $source]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
-      continue
+proc add_marker_nets {block markers rerouted} {
+  set count 0
+  set areas {}
+  foreach marker $markers {
+    if {![regexp {^Layer: \S+ (.*)$} [$marker getName] -> sources]} {
+      error "routing marker '[$marker getName]' names no layer and sources"
     }
-    dict set rerouted [$net getName] $net
-    incr marker_nets
+    foreach source [split $sources ,] {
+      set net [$block findNet [string trim $source]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+        continue
+      }
+      dict set rerouted [$net getName] $net
+      incr count
+    }
+    set box [$marker getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set box [$marker getBBox]
-  lappend marker_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [list $rerouted $count $areas]
 }
+lassign [add_marker_nets $block $route_markers $rerouted] rerouted marker_nets marker_areas
 utl::info FLW 960 "$marker_nets nets routed again for [llength $route_markers] routing violations"
 
 # A kept wire on a pin where the router's access points lie outside the routing window stops
@@ -269,66 +273,70 @@ if {$pin_rules} {
 # block, so an old wire beside a new pin stays in violation until the fourth. Nets with a wire on
 # M1 to M3 or a V1 or V2 via within 0.1 um of a changed cell or a routing marker are routed
 # again as well.
-set halo [expr {[$block getDbUnitsPerMicron] / 10}]
-set bucket_size [expr {2 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-set boxes $marker_areas
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach box $boxes {
-  lassign $box x0 y0 x1 y1
-  set area [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  lassign $area x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-    for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
-      dict lappend buckets "$bx,$by" $area
+proc add_near_nets {block boxes rerouted} {
+  set halo [expr {[$block getDbUnitsPerMicron] / 10}]
+  set bucket_size [expr {2 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+        dict lappend buckets "$bx,$by" $area
+      }
     }
   }
-}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-      || [dict exists $rerouted [$net getName]]} {
-    continue
-  }
-  set near 0
-  $paths begin [$net getWire]
-  while {!$near && [$paths getNextPath $path]} {
-    while {!$near && [$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
-        set low [expr {[$layer getName] in {M1 M2}}]
-      } else {
-        set low [expr {[[$shape getTechLayer] getName] in {M1 M2 M3}}]
-      }
-      if {!$low} {
-        continue
-      }
-      for {set bx [expr {[$shape xMin] / $bucket_size}]} {$bx <= [$shape xMax] / $bucket_size} {incr bx} {
-        for {set by [expr {[$shape yMin] / $bucket_size}]} {$by <= [$shape yMax] / $bucket_size} {incr by} {
-          if {![dict exists $buckets "$bx,$by"]} {
-            continue
-          }
-          foreach area [dict get $buckets "$bx,$by"] {
-            lassign $area x0 y0 x1 y1
-            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-              set near 1
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+        || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    set near 0
+    $paths begin [$net getWire]
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
+          set low [expr {[$layer getName] in {M1 M2}}]
+        } else {
+          set low [expr {[[$shape getTechLayer] getName] in {M1 M2 M3}}]
+        }
+        if {!$low} {
+          continue
+        }
+        for {set bx [expr {[$shape xMin] / $bucket_size}]} {$bx <= [$shape xMax] / $bucket_size} {incr bx} {
+          for {set by [expr {[$shape yMin] / $bucket_size}]} {$by <= [$shape yMax] / $bucket_size} {incr by} {
+            if {![dict exists $buckets "$bx,$by"]} {
+              continue
+            }
+            foreach area [dict get $buckets "$bx,$by"] {
+              lassign $area x0 y0 x1 y1
+              if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                set near 1
+              }
             }
           }
         }
       }
     }
+    if {$near} {
+      dict set rerouted [$net getName] $net
+    }
   }
-  if {$near} {
-    dict set rerouted [$net getName] $net
-  }
+  return $rerouted
 }
+set boxes $marker_areas
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set rerouted [add_near_nets $block $boxes $rerouted]
 
 # ECO_FULL_ROUTE=1 routes every signal net again from the global route's guides. A route that
 # reads kept wires can stop on their pins (DRT-1231) or stall on violations that the first
@@ -352,20 +360,6 @@ utl::info FLW 962 [format "%d cells added, %d resized or moved" $added_cells \
 utl::info FLW 961 "[dict size $rerouted] nets routed again, $pin_nets of them on changed pins"
 global_route -end_incremental
 
-# The router reads an old wire of a net with a non-default rule (the clock tree's) with the
-# rule's double spacing on every segment, the tapers at the pins included, and on the lane
-# marked 484 violations against the rails that no pass cleared. Nets that keep their wires lose
-# the rule for the route and get it back after it. Their wires are written back as tapered,
-# with the same shapes (the rule keeps the default width).
-set ruled_nets [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
-    dict set ruled_nets [$net getName] [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-
 # ECO_ROUTE_END_ITERATION caps the router's passes: a route that has not converged by then
 # ends with its violations and the stage fails, rather than running its remaining passes.
 set route_args {}
@@ -373,63 +367,121 @@ if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATI
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 
-# Detailed routing can stop on a pin that has no access point inside a routing window
-# (DRT-1231), on a net that kept its wire, away from the change. The wires of the nets on the
-# named pins are destroyed as well and the route is run again in the same session, which
-# reads the destroyed wires, at most four times in all.
-set attempt 1
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {[llength $pins] == 0 || $attempt == 4} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    if {[string match PIN/* $pin]} {
-      set term [$block findBTerm [string range $pin 4 end]]
-    } else {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+# One detailed route of the nets in rerouted, whose wires are destroyed; the router's count of
+# violations at its end is returned.
+proc route_nets {block rerouted route_args} {
+  # The router reads an old wire of a net with a non-default rule (the clock tree's) with the
+  # rule's double spacing on every segment, the tapers at the pins included, and on the lane
+  # marked 484 violations against the rails that no pass cleared. Nets that keep their wires lose
+  # the rule for the route and get it back after it. Their wires are written back as tapered,
+  # with the same shapes (the rule keeps the default width).
+  set ruled_nets [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+      dict set ruled_nets [$net getName] [list $net $rule]
+      $net setNonDefaultRule NULL
     }
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "DRT-1231 names $pin, which is no pin of a net in the database"
+  }
+
+  # Detailed routing can stop on a pin that has no access point inside a routing window
+  # (DRT-1231), on a net that kept its wire, away from the change. The wires of the nets on the
+  # named pins are destroyed as well and the route is run again in the same session, which
+  # reads the destroyed wires, at most four times in all.
+  set attempt 1
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    set net [$term getNet]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0 || $attempt == 4} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      if {[string match PIN/* $pin]} {
+        set term [$block findBTerm [string range $pin 4 end]]
+      } else {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is no pin of a net in the database"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $ruled_nets [$net getName]]} {
+        $net setNonDefaultRule [lindex [dict get $ruled_nets [$net getName]] 1]
+        dict unset ruled_nets [$net getName]
+      }
+      utl::info FLW 965 "attempt $attempt: [$net getName] routed again for $pin"
+    }
+    incr attempt
+  }
+  dict for {name entry} $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  return [list [drt::detailed_route_num_drvs] $attempt]
+}
+lassign [route_nets $block $rerouted $route_args] violations attempts
+utl::info FLW 966 "detailed route: $violations violations after $attempts attempts"
+
+# The router does no work from its fourth pass on, once its passes that rip up every net in a
+# window are over (carnarvon-eco-1, carnarvon-route-6, carnarvon-eco-2), while a route of the
+# nets at its markers and near them, started again, goes on repairing (carnarvon-eco-2). Up to
+# ECO_ROUTE_ROUNDS routes in all (one by default) run in the same session, each on the nets that
+# the markers of the one before name and the nets with a low wire within 0.1 um of a marker.
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne "" ? $::env(ECO_ROUTE_ROUNDS) : 1}]
+for {set round 2} {$violations > 0 && $round <= $rounds} {incr round} {
+  set markers {}
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      set markers [category_markers $category]
+    }
+  }
+  if {[llength $markers] == 0} {
+    error "the route left $violations violations and no marker list to route again from"
+  }
+  lassign [add_marker_nets $block $markers [dict create]] next marker_nets areas
+  set next [add_near_nets $block $areas $next]
+  dict for {name net} $next {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[dict exists $ruled_nets [$net getName]]} {
-      $net setNonDefaultRule [lindex [dict get $ruled_nets [$net getName]] 1]
-      dict unset ruled_nets [$net getName]
-    }
-    utl::info FLW 965 "attempt $attempt: [$net getName] routed again for $pin"
   }
-  incr attempt
+  utl::info FLW 955 "round $round: [dict size $next] nets routed again, $marker_nets of them at [llength $markers] routing violations"
+  lassign [route_nets $block $next $route_args] violations attempts
+  utl::info FLW 956 "round $round: $violations violations after $attempts attempts"
 }
-dict for {name entry} $ruled_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-set violations [drt::detailed_route_num_drvs]
-utl::info FLW 966 "detailed route: $violations violations after $attempt attempts"
 # a route that ends with violations is kept beside the results for a look, never as the stage's
 if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/6_1_eco_unclean.odb
   error "detailed route left $violations violations"
 }
-if {![design_is_routed]} {
+# A clean route is kept as well before the checks that follow: in carnarvon-eco-2's second
+# round the session stopped right after a clean route on 'invalid command name "iif"', whose
+# source is not found, and the route was lost. A failing check prints its Tcl trace.
+write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
+proc checked {script} {
+  if {[catch {uplevel 1 $script} result]} {
+    puts "check failed: $::errorInfo"
+    error $result
+  }
+  return $result
+}
+if {![checked {design_is_routed}]} {
   error "detailed route left nets without wires"
 }
 
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set antennas [checked {check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log}]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rules after the route"
 }
