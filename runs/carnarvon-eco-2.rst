@@ -72,3 +72,32 @@ carnarvon-eco-1 and carnarvon-route-6, with 159 nets routed again where those ru
 
 The top's ECO therefore stays ``swap`` by default; ``ECO_KIND=both`` gives this run's
 stage, and ``ECO_ROUTE_END_ITERATION`` caps the route's passes (ten for the top).
+
+Second round, by hand
+---------------------
+
+The stalled database (``6_1_eco_unclean.odb``, which holds the router's 143 markers) was
+taken as the finished database of a separate work folder, with the finishing stage's SDC and
+SPEF, and ``flow/common/eco.tcl`` of commit bb34854 ran on it through the flow's make on 14
+threads, with ``ECO_HOLD_MARGIN=-1000`` (no repair) and ``ECO_ROUTE_END_ITERATION=8``,
+started at 01:23 UTC:
+
+::
+
+   [INFO FLW-0969] 143 routing violations in the router's list for pass end
+   [INFO FLW-0960] 94 nets routed again for 143 routing violations
+   [INFO FLW-0961] 296 nets routed again, 0 of them on changed pins
+
+The 296 are the 94 nets that the markers name and the nets with a wire on M1 to M3 or a V1
+or V2 via within 0.1 um of a marker. The route went 1,999, 109, 62 and 0 violations after
+passes 0 to 3, in 45 minutes. Right after the route's count was printed the session stopped
+on ``invalid command name "iif"``, reported at line 426 of the script, which in that
+version lies between the check of the router's count and the check that every net is routed,
+before it wrote the database, so the clean route was lost. No command of the script or of the
+flow's scripts is named so, and ``design_is_routed`` and ``check_antennas`` run without it
+on the finished database in a session of their own; the source is not found.
+
+A route that stalls can thus be taken on by a route of the nets at its markers and near
+them. ``flow/common/eco.tcl`` now does so in the same session, up to ``ECO_ROUTE_ROUNDS``
+routes in all (three for the top's routing kinds), and writes a clean route
+(``6_1_eco_routed.odb``) before its checks, which print their Tcl trace if they fail.

@@ -40,7 +40,7 @@ register's first load misses its limit (38 cycles at L = 28). Every open item is
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-2 (357e2dd) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-signoff-2 (a479987) |
 | top sign-off | SIGNOFF PASS | not signed off. ECO stage: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); drc 6 markers; SIGNOFF FAIL only because electrical passed under its pending row, read at the run's start and since removed; electrical passes in a run of its own. The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
-| top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO route of 413 hold buffers stalled at 3,829 | carnarvon-signoff-4; carnarvon-route-6 |
+| top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO routes stalled at 3,829 (413 hold buffers) and 143 (23 buffers and the spot's nets) | carnarvon-signoff-4; carnarvon-route-6; carnarvon-eco-2 |
 | routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
 | routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -12.9 ps at FF on 8 of 32,477 endpoints (input-port paths into the lanes, TNS -78.6 ps), TT and SS pass. Before the ECO: hold -15.6 ps at FF (142 endpoints), -3.8 ps at TT (6) | carnarvon-signoff-4 |
 | ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF | `make clock-report`, carnarvon-signoff-4 |
@@ -67,18 +67,19 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
 
 - The top's route: 14 violations with 2 shorts of two clock nets in one spot of about
   1 by 1 um at (299, 207) um, left by a route taken after its fourth pass, with the 6 DRC
-  markers and 2 LVS shorts there. Routing again only the nets of that spot has not been
-  tried. The top's ECO route, which placed 413 hold buffers and routed 3,319 nets again,
-  stalled at 3,829 violations, its passes from the fifth doing no work, as in
-  carnarvon-eco-1; the cause is not found. The ECO stage therefore swaps cells and does
-  not route (`ECO_KIND=buffers` still gives the old stage); routing every net again from
-  the guides (`ECO_FULL_ROUTE=1`) has not been run.
+  markers and 2 LVS shorts there. Every ECO route on the top stalls from its fourth pass
+  on: 3,829 violations with 413 hold buffers (carnarvon-route-6), 143 with 23 buffers and
+  the spot's nets routed again (`ECO_KIND=both`, carnarvon-eco-2). A second route of the
+  nets at the 143 markers and near them, run by hand, ended with none, and then the session
+  stopped on an unknown command before writing the database. The ECO script now routes in
+  such rounds (`ECO_ROUTE_ROUNDS`); the top's ECO stage with them has not yet completed,
+  and the default stays the metal-free swaps.
 - Hold at FF: 8 input-port paths into the lanes at sign-off (worst -12.9 ps), and
   lane-to-top paths in flat timing (worst -3.5 ps). Their cells are already the slowest
-  flavour, so they need hold buffers and a route.
+  flavour; the 23 hold buffers of `ECO_KIND=both` are for them and wait on its route.
 - Clock slew on 60 register pins (worst 111.4 ps at TT against 60) and ck_core skew over
-  both levels of 116.8 ps at SS against 100; the leaves that the tree builder sizes only
-  to the Liberty limit are not mended.
+  both levels of 116.8 ps at SS against 100. The worst leaves are driven from 32 to 45 um
+  away, so their wire sets the slew; the tree stage's leaf placement is not mended.
 - The top's lane crossing exceptions: sign-off sees no path through them at the top,
   where the lanes are timing views, a `tool:` row, tried again with sign-off 1.6d.
   `make flat-timing` stands in and shows that each lane's exceptions bound real paths in
@@ -92,13 +93,17 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   tree and run at commit 69d121c: `scripts/window_pins.tcl` and
   `scripts/window_pins_wire.tcl` (the routing-window probes of carnarvon-eco-1), and
   the top's ECO with the nets that its route stopped on
-  (`ECO_ROUTE_NETS="net11084 net11012 net12700"`, now taken from the environment).
+  (`ECO_ROUTE_NETS="net11084 net11012 net12700"`, which overrides
+  flow/carnarvon/eco_route_nets).
 - Weaknesses:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 33 min on commit 32c269f beside
-    the top's sign-off, at the lowest priority (12 of 12 passed).
+  - CI runs longer than the 20 minutes it aims at: 51 min on commit bb34854 beside
+    the top's ECO route, at the lowest priority (12 of 12 passed).
+  - The least t_refi at which requests are served (Interface specification, Timing
+    rules) was checked with a copy of the bench that is not committed, at the reset
+    values and two other sets; no committed test covers it.
   - The metal-free ECO judges hold with slow and fast corners loaded in one session,
     not at TT, and its slack differs from sign-off's (-12.9 ps on both at FF here).
   - A read issued after a read whose words came late, before those words leave the
@@ -133,7 +138,7 @@ KLayout and rumur (Debian package).
 | `make align` | the lane alignment grid: random rck phases, three seeds by three latencies |
 | `make model` | the two Murphi protocol models and their fault variants (about 10 minutes) |
 | `make lane-final`, `make carnarvon-final` | each level from synthesis through its clock tree, routing and GDS |
-| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint and keeps every wire (`ECO_KIND=buffers` gives it the lane's kind). Sign-off and the hand-off read its database |
+| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint and keeps every wire (`ECO_KIND=buffers` gives it the lane's kind, `ECO_KIND=both` swaps and then repairs and routes, in up to three rounds). Sign-off and the hand-off read its database |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make -j2 signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
 | `make signoff HANDOFF_STAGE=final HANDOFF_LANE_STAGE=eco SIGNOFF_FLAGS=--record` | the release run: the top signed off and handed off from its routed stage, the lane from its ECO stage, figures written to runs/signoff.csv |
