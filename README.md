@@ -99,8 +99,8 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 51 min on commit bb34854 beside
-    the top's ECO route, at the lowest priority (12 of 12 passed).
+  - CI runs longer than the 20 minutes it aims at: 41 min on commit d0aa327 beside
+    the top's ECO stage, at the lowest priority (12 of 12 passed).
   - The least t_refi at which requests are served (Interface specification, Timing
     rules) was checked with a copy of the bench that is not committed, at the reset
     values and two other sets; no committed test covers it.
