@@ -73,8 +73,8 @@ ci-check-floorplan: lane-global
 
 # layout pictures for the documents
 .PHONY: images
-images: lane-final carnarvon-place carnarvon-grt carnarvon-final
+images: lane-final carnarvon-place carnarvon-grt carnarvon-eco
 	IMAGE_DB=build/flow/lane/final.odb IMAGE_WIDTH=300 IMAGE_PNG=$(CURDIR)/doc/images/lane_routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl
 	IMAGE_DB=build/flow/carnarvon/placed.odb IMAGE_WIDTH=700 IMAGE_PNG=$(CURDIR)/doc/images/carnarvon_placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl
 	IMAGE_DB=build/flow/carnarvon/grt.odb IMAGE_WIDTH=1400 IMAGE_PNG=$(CURDIR)/doc/images/carnarvon_tree.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl
-	IMAGE_DB=build/flow/carnarvon/final.odb IMAGE_DENSITY=0 IMAGE_WIDTH=1400 IMAGE_PNG=$(CURDIR)/doc/images/carnarvon_routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl
+	IMAGE_DB=build/flow/carnarvon/eco.odb IMAGE_DENSITY=0 IMAGE_WIDTH=1400 IMAGE_PNG=$(CURDIR)/doc/images/carnarvon_routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image_batch.tcl

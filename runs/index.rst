@@ -597,4 +597,24 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      -
      - 143 (ECO route)
      -
-     - ``carnarvon-eco-2.rst``
+     - ``carnarvon-eco-2.rst`` (commit bb34854)
+   * - carnarvon-eco-3
+     - carnarvon
+     - ECO kind ``both``: 418 swaps, 23 hold buffers, 160 nets routed again; route clean after four passes of its first round
+     - +73.3
+     - 0
+     - +2.0 (own estimate)
+     -
+     - 0
+     -
+     - ``carnarvon-eco-3.rst`` (commit d0aa327)
+   * - carnarvon-signoff-5
+     - carnarvon
+     - sign-off's routing, lvs and slack checks, each alone, on carnarvon-eco-3's ECO stage: routing and lvs clean, hold -1.2 ps at FF on 3 endpoints
+     - +73.3
+     - 0
+     - -1.2
+     -
+     - 0 (sign-off)
+     -
+     - ``carnarvon-signoff-5.rst``

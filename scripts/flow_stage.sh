@@ -77,12 +77,13 @@ main() {
   # (flow/common/eco.tcl); "swap" only swaps cells on hold paths to a slower flavour of the same
   # footprint, with no route (flow/common/eco_swap.tcl); "both" swaps first, then repairs what
   # the swaps left and routes again the nets that flow/$block/eco_route_nets names. The top's
-  # ECO route stalls: with 413 hold buffers (carnarvon-eco-1, carnarvon-route-6), and with the
-  # 23 buffers and 7 named nets of "both" (carnarvon-eco-2). The top takes "swap" unless
-  # ECO_KIND says otherwise.
+  # ECO routes stalled from their fourth pass (carnarvon-eco-1, carnarvon-route-6,
+  # carnarvon-eco-2); after the swaps only 23 endpoints want buffers, and with the spot's nets
+  # and rsp_data[251] routed again from the start, and routes in rounds, "both" routes the top
+  # clean (carnarvon-eco-3). The top takes "both" unless ECO_KIND says otherwise.
   eco_kind=buffers
   if [ "$block" = carnarvon ]; then
-    eco_kind=swap
+    eco_kind=both
   fi
   eco_kind=${ECO_KIND:-$eco_kind}
   if [ "$stage" = eco ]; then

@@ -17,18 +17,18 @@ ring. The specification is in [doc/](doc/index.rst).
 ## Status
 
 The lane is SIGNOFF PASS on its ECO stage (lane-signoff-2, 27 passed, setup +266.1 ps,
-hold +5.8 ps). The top is routed to the fourth pass of its detailed route (29 violations in
-the router's count) and taken as it stood; its ECO stage swaps 418 cells on hold paths to a
-slower flavour of the same footprint and does not route, since the ECO's route stalls on
-the top (carnarvon-route-6, carnarvon-eco-2). The top is not signed off on that ECO stage
-(carnarvon-signoff-4):
-setup, IR drop, electrical, equivalence, the ck_core tree at the top and the Gray buses
-pass; open are 14 routing violations with 2 shorts in one spot of about 1 um by 1 um, 6
-DRC markers and 2 LVS shorts there, hold at FF on 8 input-port paths (worst -12.9 ps),
+hold +5.8 ps). The top is routed to the fourth pass of its detailed route and taken as it
+stood; its ECO stage swaps 418 cells on hold paths to a slower flavour of the same
+footprint, adds 23 hold buffers, routes 160 nets again and ends with a clean route
+(carnarvon-eco-3). On that stage sign-off's routing and lvs checks pass every item and its
+slack check reads setup +73.3 ps and hold -1.2 ps at FF on 3 input-port paths, each check
+run alone (carnarvon-signoff-5); the whole sign-off has not been run on it. The whole
+sign-off of the earlier, swap-only ECO stage (carnarvon-signoff-4) passed setup, IR drop,
+electrical, equivalence, the ck_core tree at the top and the Gray buses, and left open
 clock slew on 60 register pins (worst 111.4 ps against 60) and the lane crossing
 exceptions that sign-off cannot see through the lanes' views (a `tool:` row). Flat timing
-across both levels misses hold at FF by 3.5 ps on lane-to-top paths, and ck_core's skew
-over both levels is 116.8 ps at SS against 100. The hit latency from the request
+across both levels read hold at FF -3.5 ps on lane-to-top paths, and ck_core's skew over
+both levels 116.8 ps at SS against 100, on that earlier stage. The hit latency from the request
 register's first load misses its limit (38 cycles at L = 28). Every open item is in
 `signoff/pending` with its figure and cause. Outlines are 55.08 by 90.72 um (lane) and
 520.02 by 225.18 um (top).
@@ -39,17 +39,17 @@ register's first load misses its limit (38 cycles at L = 28). Every open item is
 | cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-2 (357e2dd) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-signoff-2 (a479987) |
-| top sign-off | SIGNOFF PASS | not signed off. ECO stage: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row); drc 6 markers; SIGNOFF FAIL only because electrical passed under its pending row, read at the run's start and since removed; electrical passes in a run of its own. The routed stage before the ECO: SIGNOFF FAIL on the same electrical row, open the same items, with hold at TT as well | carnarvon-signoff-4 (32c269f) |
-| top detailed routing | clean | sign-off's router check: 14 violations, 2 of them shorts (M2, M3) of two clock nets, all in one spot of about 1 by 1 um at (298.6 to 299.2, 206.5 to 207.5) um; no open; drc 6 markers and lvs the same 2 shorts there. The route was taken after its fourth pass (29 violations in the router's count); the ECO routes stalled at 3,829 (413 hold buffers) and 143 (23 buffers and the spot's nets) | carnarvon-signoff-4; carnarvon-route-6; carnarvon-eco-2 |
+| top sign-off | SIGNOFF PASS | not signed off. ECO stage with buffers and a clean route: routing and lvs pass, slack open (hold at FF), each run alone; the whole sign-off not run. Swap-only ECO stage before it: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row), drc 6 markers | carnarvon-signoff-5; carnarvon-signoff-4 (32c269f) |
+| top detailed routing | clean | clean: sign-off's router check finds 0 violations, 0 shorts and no open on the ECO stage, and its lvs 0 shorts; the router's own count 0 after four passes. The ECO routed 160 nets again round 23 hold buffers and the 14 violations that the main route, taken after its fourth pass, had left in one spot | carnarvon-signoff-5; carnarvon-eco-3 |
 | routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
-| routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -12.9 ps at FF on 8 of 32,477 endpoints (input-port paths into the lanes, TNS -78.6 ps), TT and SS pass. Before the ECO: hold -15.6 ps at FF (142 endpoints), -3.8 ps at TT (6) | carnarvon-signoff-4 |
-| ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF | `make clock-report`, carnarvon-signoff-4 |
+| routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -1.2 ps at FF on 3 of 32,477 endpoints (input-port paths into the lanes, TNS -2.0 ps), +6.1 ps at TT and +9.7 ps at SS | carnarvon-signoff-5 |
+| ck_core insertion and skew, both levels | 600 ps, 100 ps | swap-only ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF | `make clock-report`, carnarvon-signoff-4 |
 | ck_core port registers | within 62.5 ps of their mean | 41.4 ps, routed, before the ECO (sign-off's worst corner) | carnarvon-signoff-4 |
-| clock slew at register pins | at most 60 ps at TT | 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]) | carnarvon-signoff-4 |
+| clock slew at register pins | at most 60 ps at TT | swap-only ECO stage: 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]) | carnarvon-signoff-4 |
 | rck insertion and skew | 350 ps, 80 ps | 191.2 ps and 17.3 ps at SS in every lane of the routed top | `make clock-report`, carnarvon-signoff-4 |
-| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-4 |
+| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's swap-only ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-4 |
 | static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.16% at worst (about 1.4% in all) | lane-signoff-2; carnarvon-signoff-4 |
-| SLVT share | at most 28% of cells | lane 7.1% (1,007 of 14,142 cells), top 8.3% (5,540 of 66,920 cells), ECO stages | `make slvt-report`, carnarvon-signoff-4 |
+| SLVT share | at most 28% of cells | lane 7.1% (1,007 of 14,142 cells), top 8.3% (5,540 of 66,920 cells), ECO stages (the top's swap-only) | `make slvt-report`, carnarvon-signoff-4 |
 | lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,364 synthesized, 66,920 placed | lane-signoff-2; carnarvon-signoff-4 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
@@ -65,18 +65,12 @@ to GDS with its metal-free ECO, its sign-off, flat timing, clock and Gray report
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The top's route: 14 violations with 2 shorts of two clock nets in one spot of about
-  1 by 1 um at (299, 207) um, left by a route taken after its fourth pass, with the 6 DRC
-  markers and 2 LVS shorts there. Every ECO route on the top stalls from its fourth pass
-  on: 3,829 violations with 413 hold buffers (carnarvon-route-6), 143 with 23 buffers and
-  the spot's nets routed again (`ECO_KIND=both`, carnarvon-eco-2). A second route of the
-  nets at the 143 markers and near them, run by hand, ended with none, and then the session
-  stopped on an unknown command before writing the database. The ECO script now routes in
-  such rounds (`ECO_ROUTE_ROUNDS`); the top's ECO stage with them has not yet completed,
-  and the default stays the metal-free swaps.
-- Hold at FF: 8 input-port paths into the lanes at sign-off (worst -12.9 ps), and
-  lane-to-top paths in flat timing (worst -3.5 ps). Their cells are already the slowest
-  flavour; the 23 hold buffers of `ECO_KIND=both` are for them and wait on its route.
+- The whole sign-off of the top's ECO stage with buffers and a clean route
+  (carnarvon-eco-3) has not been run; drc, clocks, flat timing, the clock and Gray
+  reports and the hand-off readback were last run on the swap-only ECO stage.
+- Hold at FF: 3 input-port paths into the lanes at sign-off (worst -1.2 ps) after the
+  ECO's 23 hold buffers, which aimed at +2 ps with slow and fast corners loaded in one
+  session; lane-to-top paths in flat timing (worst -3.5 ps, swap-only stage).
 - Clock slew on 60 register pins (worst 111.4 ps at TT against 60) and ck_core skew over
   both levels of 116.8 ps at SS against 100. The worst leaves are driven from 32 to 45 um
   away, so their wire sets the slew; the tree stage's leaf placement is not mended.
@@ -138,7 +132,7 @@ KLayout and rumur (Debian package).
 | `make align` | the lane alignment grid: random rck phases, three seeds by three latencies |
 | `make model` | the two Murphi protocol models and their fault variants (about 10 minutes) |
 | `make lane-final`, `make carnarvon-final` | each level from synthesis through its clock tree, routing and GDS |
-| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint and keeps every wire (`ECO_KIND=buffers` gives it the lane's kind, `ECO_KIND=both` swaps and then repairs and routes, in up to three rounds). Sign-off and the hand-off read its database |
+| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint, then repairs what is left and routes the changed nets and those of flow/carnarvon/eco_route_nets again, in up to three rounds (`ECO_KIND=swap` gives the swaps alone, `ECO_KIND=buffers` the lane's kind). Sign-off and the hand-off read its database |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make -j2 signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
 | `make signoff HANDOFF_STAGE=final HANDOFF_LANE_STAGE=eco SIGNOFF_FLAGS=--record` | the release run: the top signed off and handed off from its routed stage, the lane from its ECO stage, figures written to runs/signoff.csv |
