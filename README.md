@@ -12,7 +12,7 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ![The top at its global route, placement density: lanes along the south edge, data and tag macros above them, link crossings in the north (carnarvon-rebuild-11)](doc/images/carnarvon_tree.png)
 
-![The top as handed off: routed to the fourth pass of its detailed route, the ECO stage swapping cells only (carnarvon-route-6)](doc/images/carnarvon_routed.png)
+![The top's ECO stage: routed, with 418 cells swapped, 23 hold buffers and a clean route (carnarvon-eco-3)](doc/images/carnarvon_routed.png)
 
 ## Status
 
