@@ -78,8 +78,8 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   where the lanes are timing views, a `tool:` row, tried again with sign-off 1.6d.
   `make flat-timing` stands in and shows that each lane's exceptions bound real paths in
   both modes (41 endpoints from rck k to ck_core, 7 the other way in func).
-- The hand-off of the top describes this open layout; the top's views now come from the
-  ECO stage.
+- The hand-off in build/ was written from the swap-only ECO stage; `make handoff`
+  writes it again from the new one, and has not been run on it.
 - The hit latency from the request register's first load: 38 cycles at L = 28
   against 7 (`make hit-latency`, which fails, and is kept out of CI for its seven
   minutes of build).
