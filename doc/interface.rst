@@ -640,13 +640,13 @@ greater than t_rfc and at least half the longest time from owing eight to the ne
 REF. That time is at most L + 2D + 2 t_rp + t_mod + 17 cycles, where
 D = max(t_ras, t_rtp, W + 7 + t_wr) is the longest that one command holds back a
 PREA; with the reset values that bound is 441. Requests are served when, besides,
-t_refi >= max(t_ras, 4) + t_rp + t_rfc + 4. A refresh can start in the cycle in which
-the idle scheduler sends an ACT, since the hold reaches the queue a cycle late; its
-PREA then comes max(t_ras, 4) + 1 cycles after that ACT, or after a second ACT two
-cycles later, and it ends t_rp + t_rfc after the PREA. Below the bound every such
-refresh can end with the next REF owed before the opened row counts as a row hit, so
-each ACT is closed by a refresh before its RD goes out. With the reset values the
-least t_refi is therefore 481.
+t_refi >= max(t_ras, 4) + max(t_rp, 2) + t_rfc + 4. A refresh can start in the cycle
+in which the idle scheduler sends an ACT, since the hold reaches the queue a cycle
+late; its PREA then comes max(t_ras, 4) + 1 cycles after that ACT, or after a second
+ACT two cycles later, and it ends max(t_rp, 2) + t_rfc after the PREA. Below the
+bound every such refresh can end with the next REF owed before the opened row counts
+as a row hit, so each ACT is closed by a refresh before its RD goes out. With the
+reset values the least t_refi is therefore 481.
 
 An MRS is sent only with every bank closed, and the scheduler sends PREA first when
 a bank is open. The DBI and CRC flags of the ring must agree with the DIMM's mode

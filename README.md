@@ -99,7 +99,8 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
     rules) was checked with a copy of the bench that is not committed, at the reset
     values and two other sets; no committed test covers it.
   - The metal-free ECO judges hold with slow and fast corners loaded in one session,
-    not at TT, and its slack differs from sign-off's (-12.9 ps on both at FF here).
+    not at TT, and its slack differs from sign-off's (on the reported stage +2.00 ps by
+    its own estimate, -1.2 ps at FF in sign-off).
   - A read issued after a read whose words came late, before those words leave the
     elastic buffer, takes them as its own and is not timed by the arrival
     measurement. The lane cannot tell the reads apart; the lane timing contract
