@@ -103,6 +103,13 @@ main() {
   if [ "$stage" = eco ] && [ -z "${ECO_ROUTE_NETS:-}" ] && [ -f "$eco_nets_file" ] && [ "$eco_kind" != swap ]; then
     ECO_ROUTE_NETS=$(sed -e 's/#.*//' "$eco_nets_file" | tr -s ' \t\n' ' ' | sed -e 's/^ //' -e 's/ $//')
   fi
+  # Endpoints that sign-off reads under the hold margin while the ECO's estimate reads them
+  # over it, one a line in flow/$block/eco_hold_pins, get buffers until the ECO reads them
+  # ECO_HOLD_PIN_MARGIN ps or more (flow/common/eco.tcl); ECO_HOLD_PINS overrides the file.
+  eco_pins_file=$root/flow/$block/eco_hold_pins
+  if [ "$stage" = eco ] && [ -z "${ECO_HOLD_PINS:-}" ] && [ -f "$eco_pins_file" ] && [ "$eco_kind" != swap ]; then
+    ECO_HOLD_PINS=$(sed -e 's/#.*//' "$eco_pins_file" | tr -s ' \t\n' ' ' | sed -e 's/^ //' -e 's/ $//')
+  fi
   # A stalled route is followed by routes of the nets at its markers and near them
   # (flow/common/eco.tcl, ECO_ROUTE_ROUNDS): the top's took 143 violations to none in one
   # such route (carnarvon-eco-2), so its ECO routes up to three times.
@@ -117,7 +124,7 @@ main() {
   fi
 
   # the ECO's margins in ps and its full route (flow/common/eco.tcl), when given
-  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS; do
+  for setting in ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_FULL_ROUTE ECO_ROUTE_NETS ECO_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS ECO_HOLD_PINS ECO_HOLD_PIN_MARGIN; do
     if [ "$stage" = eco ] && [ -n "${!setting:-}" ]; then
       orfs+=("$setting=${!setting}")
     fi

@@ -61,10 +61,18 @@ utl::info FLW 963 [format "before: setup %.2f ps, hold %.2f ps, margins %s and %
 # Nets named in ECO_ROUTE_NETS are routed again whatever the timing (see below).
 set named_names [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : ""}]
 
+# Endpoints named in ECO_HOLD_PINS are held to ECO_HOLD_PIN_MARGIN ps of hold slack, 6 by
+# default, rather than to the margin above (see below).
+set hold_pin_names [expr {[info exists ::env(ECO_HOLD_PINS)] ? $::env(ECO_HOLD_PINS) : ""}]
+set hold_pin_margin 6
+if {[info exists ::env(ECO_HOLD_PIN_MARGIN)] && $::env(ECO_HOLD_PIN_MARGIN) ne ""} {
+  set hold_pin_margin $::env(ECO_HOLD_PIN_MARGIN)
+}
+
 # Nothing to repair: the routed database goes on as it is, fill and wires untouched.
 if {$setup_before >= $setup_margin && $hold_before >= $hold_margin
     && $slew_before == 0 && $capacitance_before == 0 && [llength $route_markers] == 0
-    && [llength $named_names] == 0} {
+    && [llength $named_names] == 0 && [llength $hold_pin_names] == 0} {
   utl::info FLW 964 "no endpoint under its margin and no pin over a limit, database kept"
   file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -112,6 +120,46 @@ if {[worst_slack -max] < $setup_margin} {
 }
 if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+
+# The repair above judges the nets that it changes by their global-routing estimate, and the
+# extraction after the route can read such an endpoint a few ps worse: on the top, three input
+# ports' paths into the lanes' scan inputs that the repair took to +2.0 ps read -1.2, -0.5 and
+# -0.4 ps at FF in sign-off (carnarvon-eco-3, carnarvon-signoff-5). Each endpoint named in
+# ECO_HOLD_PINS gets buffers of the smallest drive ahead of it, on its own net, until its hold
+# slack is at least ECO_HOLD_PIN_MARGIN ps; each buffer adds about 10 ps at FF there.
+proc endpoint_hold {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set hold_pin_buffers 0
+foreach name $hold_pin_names {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ECO_HOLD_PINS names $name, which is no pin of the design"
+  }
+  set slack [endpoint_hold $pin]
+  set added 0
+  while {$slack < $hold_pin_margin} {
+    if {$added == 3} {
+      error [format "%s: hold slack %.2f ps after %d buffers, under its margin of %s ps" $name $slack $added $hold_pin_margin]
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_pin -net_name eco_hold_pin_net
+    incr added
+    set new_slack [endpoint_hold $pin]
+    utl::info FLW 954 [format "%s: buffer %d, hold slack %.2f to %.2f ps" $name $added $slack $new_slack]
+    set slack $new_slack
+  }
+  incr hold_pin_buffers $added
+}
+if {[llength $hold_pin_names] > 0} {
+  utl::info FLW 953 "$hold_pin_buffers buffers ahead of [llength $hold_pin_names] endpoints named by ECO_HOLD_PINS"
+  if {[worst_slack -max] < $setup_margin} {
+    error [format "setup slack %.2f ps under its margin after the buffers ahead of named endpoints" [worst_slack -max]]
+  }
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized. Cells that the
