@@ -110,6 +110,12 @@ main() {
   if [ "$stage" = eco ] && [ -z "${ECO_HOLD_PINS:-}" ] && [ -f "$eco_pins_file" ] && [ "$eco_kind" != swap ]; then
     ECO_HOLD_PINS=$(sed -e 's/#.*//' "$eco_pins_file" | tr -s ' \t\n' ' ' | sed -e 's/^ //' -e 's/ $//')
   fi
+  # The top's named endpoints include lane 4's read data at the top, which the flat timing of
+  # both levels reads about 6.7 ps worse than the lane's timing view does (carnarvon-eco-3): the
+  # top holds them to 10 ps by the ECO's estimate.
+  if [ "$block" = carnarvon ] && [ "$stage" = eco ] && [ "$eco_kind" != swap ]; then
+    ECO_HOLD_PIN_MARGIN=${ECO_HOLD_PIN_MARGIN:-10}
+  fi
   # A stalled route is followed by routes of the nets at its markers and near them
   # (flow/common/eco.tcl, ECO_ROUTE_ROUNDS): the top's took 143 violations to none in one
   # such route (carnarvon-eco-2), so its ECO routes up to three times.
