@@ -65,3 +65,8 @@ sign-off had read -1.2 to -0.4 ps on carnarvon-eco-3's stage; the cause of that 
 
 Peak memory 32.4 GB, 30 min 43 s for the route; one round. The script's own estimate after
 the route read setup +73.29 ps and hold +2.00 ps.
+The checks after the route passed (every net routed, no antenna violation), fill was placed,
+and the final report and the GDS merge followed; the stage ended at 07:44 UTC. The stage
+built here has the inputs of the committed default, so ``make`` keeps it.
+
+Sign-off of this stage is in carnarvon-signoff-6.

@@ -618,3 +618,23 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 0 (sign-off)
      -
      - ``carnarvon-signoff-5.rst``
+   * - carnarvon-eco-4
+     - carnarvon
+     - ECO kind ``both``: 418 swaps, 23 hold buffers, 15 buffers ahead of named hold endpoints, 247 nets routed again; route clean after four passes of its first round
+     - +73.3
+     - 0
+     - +2.0 (own estimate)
+     -
+     - 0
+     -
+     - ``carnarvon-eco-4.rst`` (commit 33439ab)
+   * - carnarvon-signoff-6
+     - carnarvon
+     - whole sign-off of carnarvon-eco-4's ECO stage: SIGNOFF FAIL, 26 passed (drc, lvs, routing, slack among them), clocks and exceptions open, levels failed for a lane run beside it (passes alone after it); lane SIGNOFF PASS; flat hold -3.1 ps at FF
+     - +73.3
+     - 0
+     - +0.9
+     -
+     - 0 (sign-off)
+     - 11,133 um2
+     - ``carnarvon-signoff-6.rst`` (commit ebf45b5)

@@ -12,74 +12,74 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ![The top at its global route, placement density: lanes along the south edge, data and tag macros above them, link crossings in the north (carnarvon-rebuild-11)](doc/images/carnarvon_tree.png)
 
-![The top's ECO stage: routed, with 418 cells swapped, 23 hold buffers and a clean route (carnarvon-eco-3)](doc/images/carnarvon_routed.png)
+![The top's ECO stage: routed, with 418 cells swapped, 23 hold buffers, 15 buffers ahead of named hold endpoints and a clean route (carnarvon-eco-4)](doc/images/carnarvon_routed.png)
 
 ## Status
 
-The lane is SIGNOFF PASS on its ECO stage (lane-signoff-2, 27 passed, setup +266.1 ps,
-hold +5.8 ps). The top is routed to the fourth pass of its detailed route and taken as it
-stood; its ECO stage swaps 418 cells on hold paths to a slower flavour of the same
-footprint, adds 23 hold buffers, routes 160 nets again and ends with a clean route
-(carnarvon-eco-3). On that stage sign-off's routing and lvs checks pass every item and its
-slack check reads setup +73.3 ps and hold -1.2 ps at FF on 3 input-port paths, each check
-run alone (carnarvon-signoff-5); the whole sign-off has not been run on it. The whole
-sign-off of the earlier, swap-only ECO stage (carnarvon-signoff-4) passed setup, IR drop,
-electrical, equivalence, the ck_core tree at the top and the Gray buses, and left open
-clock slew on 60 register pins (worst 111.4 ps against 60) and the lane crossing
-exceptions that sign-off cannot see through the lanes' views (a `tool:` row). Flat timing
-across both levels read hold at FF -3.5 ps on lane-to-top paths, and ck_core's skew over
-both levels 116.8 ps at SS against 100, on that earlier stage. The hit latency from the request
-register's first load misses its limit (38 cycles at L = 28). Every open item is in
-`signoff/pending` with its figure and cause. Outlines are 55.08 by 90.72 um (lane) and
-520.02 by 225.18 um (top).
+The figures below come from the runs of commit ebf45b5 (carnarvon-eco-4,
+carnarvon-signoff-6) unless a row names another run. The lane is SIGNOFF PASS on its ECO
+stage (27 passed, setup +266.1 ps, hold +5.8 ps). The top is routed to the fourth pass of
+its detailed route and taken as it stood; its ECO stage swaps 418 cells on hold paths to a
+slower flavour of the same footprint, adds 23 hold buffers and 15 buffers ahead of named
+hold endpoints (flow/carnarvon/eco_hold_pins), routes 247 nets again and ends with a clean
+route (carnarvon-eco-4). The whole sign-off of that stage passes 26 checks, drc, routing,
+lvs and slack among them (setup +73.3 ps, hold +0.9 ps at FF), and leaves open clock slew
+on 59 register pins (worst 111.7 ps against 60) and the lane crossing exceptions that
+sign-off cannot see through the lanes' views (a `tool:` row). Its levels check failed
+because the lane's run, started beside it, had not yet judged the lane's GDS; a run of
+levels alone after it passes. Flat timing across both levels reads hold at FF -3.1 ps on
+2 top-to-lane paths, and ck_core's skew over both levels is 117.0 ps at SS against 100.
+The hit latency from the request register's first load misses its limit (38 cycles at
+L = 28). Every open item is in `signoff/pending` with its figure and cause. Outlines are
+55.08 by 90.72 um (lane) and 520.02 by 225.18 um (top).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | fill rate, row-hit prefetch stream | at most 2.0 core cycles per line | 2.000 | `make sim`, `test=workload`, rtl-mends-1 (ae0f46d) |
 | cache hit, request register to response register | at most 7 core cycles | not met: 38 cycles from the request register's first load at L = 28, worst of 131 hits sent 0 to 130 cycles behind 16-line prefetches of missing lines (36 of them over 7). A hit waits at the register for up to L + 3 cycles while fills take its data cycles, so the bound is L + 10. Every hit takes exactly 7 from admission | `make hit-latency`, rtl-mends-1 (ae0f46d) |
 | lane data, deskew output to cache write | at most 5 cycles, the same on every lane | all eight lanes written into the data macros in one cycle at RD + 2 + L + 2 for L = 25, 28 and 32 (416 fills each), random rck phases, arrivals spread 5.17 to 5.91 cycles over six core cycles, 3 seeds by 3 latencies; a copy with one lane a cycle late fails | `make align`, align-2 (357e2dd) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | lane-signoff-2 (a479987) |
-| top sign-off | SIGNOFF PASS | not signed off. ECO stage with buffers and a clean route: routing and lvs pass, slack open (hold at FF), each run alone; the whole sign-off not run. Swap-only ECO stage before it: open routing, lvs, slack, clocks and exceptions (the last a `tool:` row), drc 6 markers | carnarvon-signoff-5; carnarvon-signoff-4 (32c269f) |
-| top detailed routing | clean | clean: sign-off's router check finds 0 violations, 0 shorts and no open on the ECO stage, and its lvs 0 shorts; the router's own count 0 after four passes. The ECO routed 160 nets again round 23 hold buffers and the 14 violations that the main route, taken after its fourth pass, had left in one spot | carnarvon-signoff-5; carnarvon-eco-3 |
-| routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | lane-signoff-2 (a479987) |
-| routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold -1.2 ps at FF on 3 of 32,477 endpoints (input-port paths into the lanes, TNS -2.0 ps), +6.1 ps at TT and +9.7 ps at SS | carnarvon-signoff-5 |
-| ck_core insertion and skew, both levels | 600 ps, 100 ps | swap-only ECO stage, extracted, flat over both levels: 483.6 ps and 116.8 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 320.9 ps and 88.7 ps at FF | `make clock-report`, carnarvon-signoff-4 |
-| ck_core port registers | within 62.5 ps of their mean | 41.4 ps, routed, before the ECO (sign-off's worst corner) | carnarvon-signoff-4 |
-| clock slew at register pins | at most 60 ps at TT | swap-only ECO stage: 111.4 ps on 60 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]) | carnarvon-signoff-4 |
-| rck insertion and skew | 350 ps, 80 ps | 191.2 ps and 17.3 ps at SS in every lane of the routed top | `make clock-report`, carnarvon-signoff-4 |
-| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's swap-only ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-4 |
-| static IR drop | 1% lane, 2% top, 3% in all | lane 0.22%; top 1.16% at worst (about 1.4% in all) | lane-signoff-2; carnarvon-signoff-4 |
-| SLVT share | at most 28% of cells | lane 7.1% (1,007 of 14,142 cells), top 8.3% (5,540 of 66,920 cells), ECO stages (the top's swap-only) | `make slvt-report`, carnarvon-signoff-4 |
-| lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,364 synthesized, 66,920 placed | lane-signoff-2; carnarvon-signoff-4 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (7 not applicable), on the ECO stage's database | carnarvon-signoff-6 (ebf45b5) |
+| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 26 checks passed, clocks (slew) and exceptions (a `tool:` row) open, levels failed for a lane run that ended after the top's began (passes alone after it) | carnarvon-signoff-6 (ebf45b5) |
+| top detailed routing | clean | clean: sign-off's routing, drc and lvs checks pass on the ECO stage; the router's own count 0 after four passes. The ECO routed 247 nets again round its 38 new cells and the 14 violations that the main route, taken after its fourth pass, had left in one spot | carnarvon-signoff-6; carnarvon-eco-4 |
+| routed slack, lane, extracted | not negative | setup +266.1 ps at SS, hold +5.8 ps at FF | carnarvon-signoff-6 (ebf45b5) |
+| routed slack, top, extracted | not negative | ECO stage: setup +73.3 ps at SS; hold +0.9 ps at FF (`scan_in[5]` into lane 2), +6.1 ps at TT, +9.7 ps at SS. Flat over both levels: hold -3.1 ps at FF on 2 top-to-lane paths | carnarvon-signoff-6 |
+| ck_core insertion and skew, both levels | 600 ps, 100 ps | ECO stage, extracted, flat over both levels: 483.9 ps and 117.0 ps at SS (latest on the leaf with the worst clock slew, earliest a data macro), 321.0 ps and 88.8 ps at FF | `make clock-report`, carnarvon-signoff-6 |
+| ck_core port registers | within 62.5 ps of their mean | 41.4 ps on the ECO stage (sign-off's worst corner) | carnarvon-signoff-6 |
+| clock slew at register pins | at most 60 ps at TT | ECO stage: 111.7 ps on 59 of 15,052 pins (worst u_sched.write_table.slot_entry[27].entry_line[0]) | carnarvon-signoff-6 |
+| rck insertion and skew | 350 ps, 80 ps | 191.2 ps and 17.3 ps at SS in every lane of the routed top | `make clock-report`, carnarvon-signoff-6 |
+| Gray-bus skew and delay | 150 ps, 1.0 ns a bit | all 20 buses pass on the top's ECO stage: largest skew 53.3 ps and largest bit delay 150.5 ps (a lane's elastic-buffer write pointer, SS) ([doc/gray_report.rst](doc/gray_report.rst)) | `make gray-report`, carnarvon-signoff-6 |
+| static IR drop | 1% lane, 2% top, 3% in all | lane 0.32% at worst (VSS); top 1.16% at worst (VSS; about 1.5% in all) | carnarvon-signoff-6 |
+| SLVT share | at most 28% of cells | lane 7.1% (1,007 of 14,142 cells), top 8.3% (5,540 of 66,958 cells), ECO stages | `make slvt-report`, carnarvon-signoff-6 |
+| lane cells, top's own cells | about 20,000 (ceiling 40,000); about 19,000 (bar 57,000) | 12,507; 57,364 synthesized, 66,958 at the ECO stage | carnarvon-signoff-6 |
 | write-buffer depth | 32 to 52, nearest 20,000 cells a lane | 52 | lane-synth-sweep |
 | utilization, channels | lane 58%; channels at most 12 um | lane 58.0% at the floorplan; 8 um channels, 12 um gap | lane-place-3; floorplan scripts |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20, top 26 / 16 | lane-signoff-2; carnarvon-signoff-4 |
-| coverage, lines and branches | 90% | lane 99.1% / 98.2%, top 99.8% / 99.3% | lane-signoff-2; carnarvon-signoff-4 |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | lane 27 / 20, top 26 / 16 | carnarvon-signoff-6 |
+| coverage, lines and branches | 90% | lane 99.1% / 98.2%, top 99.8% / 99.3% | carnarvon-signoff-6 |
 
 Closed: the specification and its reviews, the protocol models, the reference
 model, the RTL, the testbench, the lane bench and their checks (alignment grid,
 four-state simulation, mutants, coverage), constraints for both modes, both
 floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF PASS, the top
-to GDS with its metal-free ECO, its sign-off, flat timing, clock and Gray reports
-(carnarvon-signoff-4), and release 1.0.
+to GDS with its ECO stage routed clean, its drc, lvs, routing and slack at sign-off,
+the clock and Gray reports (carnarvon-signoff-6), and release 1.0.
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
 
-- The whole sign-off of the top's ECO stage with buffers and a clean route
-  (carnarvon-eco-3) has not been run; drc, clocks, flat timing, the clock and Gray
-  reports and the hand-off readback were last run on the swap-only ECO stage.
-- Hold at FF: 3 input-port paths into the lanes at sign-off (worst -1.2 ps) after the
-  ECO's 23 hold buffers, which aimed at +2 ps with slow and fast corners loaded in one
-  session; lane-to-top paths in flat timing (worst -3.5 ps, swap-only stage).
-- Clock slew on 60 register pins (worst 111.4 ps at TT against 60) and ck_core skew over
-  both levels of 116.8 ps at SS against 100. The worst leaves are driven from 32 to 45 um
-  away, so their wire sets the slew; the tree stage's leaf placement is not mended.
+- Clock slew on 59 register pins (worst 111.7 ps at TT against 60) and ck_core skew over
+  both levels of 117.0 ps at SS against 100. The worst leaves are driven from 10 to 64 um
+  away, so their wire sets the slew; the tree stage's leaf placement is not mended, and
+  an ECO that moves or splits those leaves is not yet written.
+- Hold at FF in flat timing over both levels: -3.1 ps on 2 top-to-lane paths from
+  `u_lane_bus.core_cfg_wr_dbi[3]` into lane 3. Sign-off, which times the lanes by their
+  views, passes hold (+0.9 ps at FF); the lane's own hold reads a few ps worse flat.
 - The top's lane crossing exceptions: sign-off sees no path through them at the top,
-  where the lanes are timing views, a `tool:` row, tried again with sign-off 1.6d.
-  `make flat-timing` stands in and shows that each lane's exceptions bound real paths in
-  both modes (41 endpoints from rck k to ck_core, 7 the other way in func).
-- The hand-off in build/ was written from the swap-only ECO stage; `make handoff`
-  writes it again from the new one, and has not been run on it.
+  where the lanes are timing views, a `tool:` row, tried again with sign-off 1.6d
+  (carnarvon-signoff-6). `make flat-timing` stands in and shows that each lane's
+  exceptions bound real paths in both modes (41 endpoints from rck k to ck_core, 7 the
+  other way in func).
+- The whole sign-off of carnarvon-signoff-6 failed levels because the lane's run ran
+  beside it instead of before it (`make signoff` runs them in turn); levels passes in a
+  run of its own after the lane's.
 - The hit latency from the request register's first load: 38 cycles at L = 28
   against 7 (`make hit-latency`, which fails, and is kept out of CI for its seven
   minutes of build).
@@ -93,14 +93,19 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 41 min on commit d0aa327 beside
+  - CI runs longer than the 20 minutes it aims at: 41 min on commit 33439ab beside
     the top's ECO stage, at the lowest priority (12 of 12 passed).
   - The least t_refi at which requests are served (Interface specification, Timing
     rules) was checked with a copy of the bench that is not committed, at the reset
     values and two other sets; no committed test covers it.
-  - The metal-free ECO judges hold with slow and fast corners loaded in one session,
-    not at TT, and its slack differs from sign-off's (on the reported stage +2.00 ps by
-    its own estimate, -1.2 ps at FF in sign-off).
+  - The ECO judges hold with slow and fast corners loaded in one session, not at TT,
+    and its slack differs from sign-off's: it read the three lane scan inputs that
+    sign-off had read at -1.2 to -0.4 ps at FF at +5.7 to +7.5 ps (carnarvon-eco-4),
+    whose cause is not found. Endpoints where the two differ are named in
+    flow/carnarvon/eco_hold_pins and held to 10 ps by the ECO's estimate.
+  - The ECO's named hold endpoints were chosen from the sign-off and flat timing of the
+    stage before (carnarvon-eco-3); a new miss, such as the flat timing's top-to-lane
+    paths of carnarvon-signoff-6, needs another ECO run.
   - A read issued after a read whose words came late, before those words leave the
     elastic buffer, takes them as its own and is not timed by the arrival
     measurement. The lane cannot tell the reads apart; the lane timing contract
@@ -133,7 +138,7 @@ KLayout and rumur (Debian package).
 | `make align` | the lane alignment grid: random rck phases, three seeds by three latencies |
 | `make model` | the two Murphi protocol models and their fault variants (about 10 minutes) |
 | `make lane-final`, `make carnarvon-final` | each level from synthesis through its clock tree, routing and GDS |
-| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint, then repairs what is left and routes the changed nets and those of flow/carnarvon/eco_route_nets again, in up to three rounds (`ECO_KIND=swap` gives the swaps alone, `ECO_KIND=buffers` the lane's kind). Sign-off and the hand-off read its database |
+| `make lane-eco`, `make carnarvon-eco` | the ECO stage on each routed level, on the extracted parasitics. The lane's repairs slew, capacitance, setup and hold and routes the changed nets again; the top's swaps cells on hold paths to a slower flavour of the same footprint, then repairs what is left, puts buffers ahead of the hold endpoints that flow/carnarvon/eco_hold_pins names until they read 10 ps, and routes the changed nets and those of flow/carnarvon/eco_route_nets again, in up to three rounds (`ECO_KIND=swap` gives the swaps alone, `ECO_KIND=buffers` the lane's kind). Sign-off and the hand-off read its database |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of both levels in build/handoff |
 | `make -j2 signoff` | every level from the committed files to GDS, then the sign-off command and the project's own checks |
 | `make signoff HANDOFF_STAGE=final HANDOFF_LANE_STAGE=eco SIGNOFF_FLAGS=--record` | the release run: the top signed off and handed off from its routed stage, the lane from its ECO stage, figures written to runs/signoff.csv |
