@@ -66,3 +66,8 @@ Own checks:
      - passes: lane 7.1%, top 8.3% (5,540 of 66,958 cells)
    * - check-floorplan, pin-access
      - pass
+   * - handoff-check
+     - passes: the hand-off in build/handoff, written again from this ECO stage by the
+       target, reads back the top's slack in each mode and corner with no change from
+       sign-off's (setup +73.3 ps at slow, hold +0.9 ps at fast), and its netlist, LEF
+       and Liberty agree on 967 ports
