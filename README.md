@@ -61,7 +61,7 @@ model, the RTL, the testbench, the lane bench and their checks (alignment grid,
 four-state simulation, mutants, coverage), constraints for both modes, both
 floorplans and grids, scan at both levels, the lane to GDS and SIGNOFF PASS, the top
 to GDS with its ECO stage routed clean, its drc, lvs, routing and slack at sign-off,
-the clock and Gray reports and the hand-off with its readback (carnarvon-signoff-6), and
+the Gray report and the hand-off with its readback (carnarvon-signoff-6), and
 release 1.0.
 
 Open, with their figures in `signoff/pending` and their runs in runs/:
