@@ -638,3 +638,13 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      - 0 (sign-off)
      - 11,133 um2
      - ``carnarvon-signoff-6.rst`` (commit ebf45b5)
+   * - carnarvon-clock-leaf-trial
+     - carnarvon
+     - trial on a copy of carnarvon-eco-4's stage: 12 leaf clock buffers moved to their sinks' centre, 23 nets routed again clean; sign-off's clocks check alone: slew 61.88 ps on 3 pins (111.7 ps on 59 before)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``carnarvon-clock-leaf-trial.rst``

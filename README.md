@@ -68,8 +68,10 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
 
 - Clock slew on 59 register pins (worst 111.7 ps at TT against 60) and ck_core skew over
   both levels of 117.0 ps at SS against 100. The worst leaves are driven from 10 to 64 um
-  away, so their wire sets the slew; the tree stage's leaf placement is not mended, and
-  an ECO that moves or splits those leaves is not yet written.
+  away, so their wire sets the slew. A trial that moved twelve of them to their sinks'
+  centre on a copy of the ECO stage and routed their nets again left 3 pins over, at
+  61.88 ps (carnarvon-clock-leaf-trial, sign-off's clocks check alone); the flow's ECO
+  does not move them yet, and the move's effect on slack is not judged.
 - Hold at FF in flat timing over both levels: -3.1 ps on 2 top-to-lane paths from
   `u_lane_bus.core_cfg_wr_dbi[3]` into lane 3. Sign-off, which times the lanes by their
   views, passes hold (+0.9 ps at FF); the lane's own hold reads a few ps worse flat.
@@ -94,8 +96,8 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
   - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
-  - CI runs longer than the 20 minutes it aims at: 41 min on commit 33439ab beside
-    the top's ECO stage, at the lowest priority (12 of 12 passed).
+  - CI runs longer than the 20 minutes it aims at: 32 min on commit 3aeb757 beside
+    a trial route of the top, at the lowest priority (12 of 12 passed).
   - The least t_refi at which requests are served (Interface specification, Timing
     rules) was checked with a copy of the bench that is not committed, at the reset
     values and two other sets; no committed test covers it.
