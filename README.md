@@ -16,8 +16,8 @@ ring. The specification is in [doc/](doc/index.rst).
 
 ## Status
 
-The figures below come from the runs of commit ebf45b5 (carnarvon-eco-4,
-carnarvon-signoff-6) unless a row names another run. The lane is SIGNOFF PASS on its ECO
+The figures below come from carnarvon-eco-4 (commit 33439ab) and its sign-off,
+carnarvon-signoff-6 (commit ebf45b5, the same flow files), unless a row names another run. The lane is SIGNOFF PASS on its ECO
 stage (27 passed, setup +266.1 ps, hold +5.8 ps). The top is routed to the fourth pass of
 its detailed route and taken as it stood; its ECO stage swaps 418 cells on hold paths to a
 slower flavour of the same footprint, adds 23 hold buffers and 15 buffers ahead of named
