@@ -92,7 +92,9 @@ the pipeline model, which must then end with a counterexample.
        64 cycles from ``phy_init_done``, and sends PREA and nine REF before
        admitting requests. Lanes drop words that no read expects. Macros are disabled in
        scan mode.
-     - ``test=core_reset`` with the DIMM model's timing checks, four-state
+     - ``test=core_reset`` with the DIMM model's timing and write data checks
+       (core resets in the cycle of an ACT, just after REF and WR, and in the
+       cycle before a WR), four-state
        simulation after reset (``make fourstate``: core resets in the cycle of an
        ACT and just after REF and WR with requests outstanding)
      - passes on RTL; the four-state simulation passes

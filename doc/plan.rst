@@ -1074,8 +1074,10 @@ response against the reference model.
    * - ``test=resets``
      - each reset alone in mid-traffic, and an access in the first cycle after it
    * - ``test=core_reset``
-     - core resets right after REF, ACT and WR with reads outstanding, and a first
-       ``phy_init_done`` 2,660 cycles after the core reset is released
+     - core resets right after REF, ACT and WR with reads outstanding, a core reset
+       in the cycle before a WR, whose issue must not reach the lanes after the
+       release, and a first ``phy_init_done`` 2,660 cycles after the core reset is
+       released
    * - ``test=latency``
      - training, a read latency one cycle short and then correct, fills under hits
        at the shortest and the longest latency, and malformed requests

@@ -1789,7 +1789,8 @@ module carnarvon_tb;
     check(read_a == 1, $sformatf("c2: %0d read responses for A", read_a));
   endtask
 
-  // R7 and S4: core reset just after REF, ACT and WR with reads outstanding, at the default latency
+  // R7 and S4: core reset just after REF, ACT and WR, and in the cycle before a WR, with reads
+  // outstanding, at the default latency
   task automatic test_core_reset();
     line_addr_t victims[4];
 
@@ -1832,6 +1833,9 @@ module carnarvon_tb;
     end
     wait_idle(40);
 
+    // just before WR
+    reset_before_write();
+
     // scan_mode sends no command; the run ends there, since the macros stay disabled
     @(negedge ck_core);
     scan_mode = 1'b1;
@@ -1840,6 +1844,94 @@ module carnarvon_tb;
       check(phy_ca_cs_n == 1'b1, "phy_ca_cs_n is not 1 in scan_mode");
     end
     report();
+  endtask
+
+  // R7, just before WR: the core reset is asserted in the cycle before a WR is on the pins. The
+  // reset synchronizer's retiming flops then take the reset to the core two edges later, when the
+  // WR's issue has just entered the lane bus's first stage. No write data may follow the release
+  // with no WR after it: the DIMM model fails any phy_wr_en that no WR expects, and the restart
+  // after the release runs thousands of cycles, far past any write latency.
+  // The WR is that of an urgent write-back: a dirty line, evicted and waiting below the batch mark,
+  // is read back while another row of its bank is open, so that PRE, ACT and WR are the only
+  // commands. A pass with no reset measures the cycles from the ACT to the WR; a second pass from
+  // the same state puts the reset before the WR. The run fails unless one of three tries does.
+  task automatic reset_before_write();
+    int gap;
+    bit hit;
+    hit = 0;
+    for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+      urgent_write_back(1100 + 8 * attempt, 0, gap, hit);
+      urgent_write_back(1104 + 8 * attempt, gap, gap, hit);
+    end
+    check(hit, "no try put the core reset in the cycle before a WR");
+  endtask
+
+  // From a core reset: four dirty lines of one row in bank 2 of group 2, one of them evicted,
+  // another row of that bank opened, then the four read back. With reset_gap 0 the task returns
+  // the cycles from the write-back's ACT to its WR; otherwise it asserts the core reset reset_gap - 1
+  // cycles after the ACT and says whether the WR came in the next cycle.
+  task automatic urgent_write_back(int row, int reset_gap, output int gap, output bit hit);
+    line_addr_t victims[4];
+    int waited;
+    string name;
+    gap = 0;
+    hit = 0;
+    @(negedge ck_core);
+    pulse_core_reset(20);
+    after_core_reset(dimm_line(row + 3, 1, 13, 2));
+    for (int t = 0; t < 4; t++) begin
+      victims[t] = dimm_line(row, 2, 12 + 32 * t, 2);
+      write_random(victims[t]);
+    end
+    wait_idle(20);
+    prefetch(dimm_line(row, 3, 12, 2), 1);
+    wait_idle(20);
+    read(dimm_line(row + 1, 2, 20, 2));
+    wait_idle(20);
+    for (int t = 0; t < 4; t++) begin
+      read(victims[t]);
+    end
+    wait_command("ACT", 2000);
+    check(phy_ca_bg == 2'd2 && phy_ca_ba == 2'd2 && int'(phy_ca_addr) == row,
+          $sformatf("reset before WR: the first ACT after the read-back opens bank %0d.%0d row %0d, not 2.2 row %0d",
+                    phy_ca_bg, phy_ca_ba, phy_ca_addr, row));
+    if (reset_gap == 0) begin
+      for (waited = 1; waited <= 200; waited++) begin
+        @(negedge ck_core);
+        name = command_now();
+        if (name == "WR") begin
+          break;
+        end
+        check(name == "" || name == "PRE" || name == "RD",
+              $sformatf("reset before WR: %s between the write-back's ACT and its WR", name));
+      end
+      check(waited <= 200, "reset before WR: no WR within 200 cycles of the write-back's ACT");
+      gap = waited;
+      wait_idle(40);
+      note($sformatf("reset before WR: WR %0d cycles after the write-back's ACT", gap));
+    end else begin
+      for (waited = 1; waited < reset_gap; waited++) begin
+        @(negedge ck_core);
+        if (command_now() != "") begin
+          break;
+        end
+      end
+      if (waited == reset_gap) begin
+        rst_core_n = 1'b0;
+        @(negedge ck_core);
+        hit = command_now() == "WR";
+      end
+      note($sformatf("reset before WR: core reset %0s the cycle before the WR", hit ? "in" : "not in"));
+      if (rst_core_n) begin
+        @(negedge ck_core);
+      end
+      pulse_core_reset(20);
+      after_core_reset(victims[0]);
+      for (int t = 0; t < 4; t++) begin
+        read(victims[t]);
+      end
+      wait_idle(40);
+    end
   endtask
 
   task automatic random_traffic(line_addr_t pool[$], int count);
