@@ -188,6 +188,16 @@ by ``signoff run signoff/NAME.toml --record`` and committed as written.
      -
      -
      - ``mutants-2.rst``
+   * - fault-wr-issue-reset
+     - carnarvon
+     - bench, one fault
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fault-wr-issue-reset.rst`` (commit 76d1e00)
    * - lane-route-2
      - lane
      - GDS, sign-off

@@ -95,7 +95,9 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
 - Weaknesses:
   - `make model` runs both protocol models below their own sizes
     ([doc/plan.rst](doc/plan.rst), Protocol models).
-  - The bench's ten runs take about 90 s, over the 40 s that the bench check advises.
+  - The bench's ten runs take 26.8 s together in `make sim` on an otherwise idle
+    machine (commit 76d1e00), under the 40 s that the bench check advises; beside other
+    jobs, as in CI, they take longer, and that was not measured.
   - CI runs longer than the 20 minutes it aims at: 32 min on commit 3aeb757 beside
     a trial route of the top, at the lowest priority (12 of 12 passed).
   - The least t_refi at which requests are served (Interface specification, Timing
