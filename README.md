@@ -98,8 +98,9 @@ Open, with their figures in `signoff/pending` and their runs in runs/:
   - The bench's ten runs take 26.8 s together in `make sim` on an otherwise idle
     machine (commit 76d1e00), under the 40 s that the bench check advises; beside other
     jobs, as in CI, they take longer, and that was not measured.
-  - CI runs longer than the 20 minutes it aims at: 32 min on commit 3aeb757 beside
-    a trial route of the top, at the lowest priority (12 of 12 passed).
+  - CI aims at 20 minutes and takes longer beside other jobs: 32 min on commit 3aeb757
+    beside a trial route of the top, 18.6 min (1,115 s) on commit 76d1e00 on an otherwise
+    idle machine, both at the lowest priority with 12 of 12 passed.
   - The least t_refi at which requests are served (Interface specification, Timing
     rules) was checked with a copy of the bench that is not committed, at the reset
     values and two other sets; no committed test covers it.
